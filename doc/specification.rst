@@ -1,0 +1,349 @@
+Vejle-SFU specification
+=======================
+
+Vejle-SFU is the special-function unit and attribute interpolator of one GPU
+processing block. It accepts one warp instruction at a time on a valid/ready
+port, evaluates it in eight identical tiles (``sfu_tile``) and returns the
+whole warp exactly L = 14 core cycles later. Transcendental warps use 32 FP32
+lanes. Interpolation warps carry eight 2x2 quads, and each tile evaluates the
+plane equation for the four pixels of its quad in one cycle. The design is
+built on ASAP7 for a core clock of 938 ps (1,066 MHz) at the SS corner.
+
+The ports, registers and ordering rules are given in :doc:`interface`. This
+document gives the function, the arithmetic that the C reference model
+(``model/``) implements bit for bit, the pipeline, the floorplan and the
+clocking. The RTL is equal to the model for every input, so any difference
+between them is an RTL fault.
+
+Operations
+----------
+
+========= ============================================== ==============
+op_code   operation                                      class
+========= ============================================== ==============
+0         reciprocal, 1/x                                transcendental
+1         reciprocal square root, 1/sqrt(x)              transcendental
+2         base-2 logarithm                               transcendental
+3         base-2 exponential                             transcendental
+4         sine, argument in revolutions                  transcendental
+5         cosine, argument in revolutions                transcendental
+8         plane interpolation                            interpolation
+others    reserved: canonical NaN in every active lane   transcendental
+========= ============================================== ==============
+
+Tile t serves lanes 4t to 4t+3 in both classes. A transcendental warp reaches
+tile t as one lane per cycle for four cycles (quarter q carries lane 4t+q). An
+interpolation warp gives tile t quad t, whose four operand words are A (lane
+4t), B (lane 4t+1), C (lane 4t+2) and the pixel position (lane 4t+3, x in bits
+15 to 0 and y in bits 31 to 16). Lanes whose mask bit is 0 return zero. The
+mask has no other effect, so an interpolation quad is evaluated whenever its
+tile is reached.
+
+Number formats
+--------------
+
+Operands and results are IEEE 754 binary32 with these changes:
+
+* an input with a zero exponent field (zero or denormal) is taken as zero of
+  the same sign;
+* a result below the smallest normal number is returned as zero of its sign;
+* every NaN result is 0x7FC00000, whatever the input NaN.
+
+Pixel positions x and y are unsigned fixed point with four fraction bits
+(16 bits each, 0 to 4095.9375). In the rest of this document an FP32 operand
+has sign s, biased exponent E and fraction m, and M = 2^23 + m is its
+significand for E from 1 to 254.
+
+Coefficient table
+-----------------
+
+The table holds 512 coefficient sets of 64 bits. Each set approximates a
+function g(u) over one interval, with u in [0, 1) across the interval::
+
+    g(u) ~ c0 * 2^-27  +  c1 * 2^-25 * u  +  c2 * 2^-25 * u^2
+
+========== ======== ==================== ==================
+field      bits     format               range
+========== ======== ==================== ==================
+c0         63 to 36 unsigned, 28 bits    0 to 2
+c1         35 to 15 two's complement, 21 -2^-5 to 2^-5
+c2         14 to 0  two's complement, 15 -2^-11 to 2^-11
+========== ======== ==================== ==================
+
+The sets are split among the functions as follows. The set index selects an
+SRAM word by its upper eight bits; its low bit selects the half of the word
+(bits 63 to 0 for an even index, 127 to 64 for an odd one).
+
+========= ============================ ================================ ===============
+sets      function g                   interval of set i                index bits
+========= ============================ ================================ ===============
+0-127     1/(1+v)                      v in [i/128, (i+1)/128)          m[22:16]
+128-191   1/sqrt(1+v)                  v in [j/64, (j+1)/64), j = i-128 m[22:17]
+192-255   1/sqrt(2(1+v))               v in [j/64, (j+1)/64), j = i-192 m[22:17]
+256-383   log2(1+v)                    v in [j/128, (j+1)/128)          m[22:16]
+384-447   2^v                          v in [j/64, (j+1)/64)            fr[22:17]
+448-511   sin(pi v / 2)                v in [j/64, (j+1)/64)            w[22:17]
+========= ============================ ================================ ===============
+
+The model fits each set as the quadratic through g at the three Chebyshev
+nodes of its interval, and rounds each coefficient to the nearest value of its
+field. c0 of the first set of each function is then set to g at the interval's
+start, so that 1/x, 1/sqrt(x) and 2^x are exact at 1 and log2 is exact at 1.
+The table image is ``tests/cases/table.hex``, which the model writes.
+
+Argument decoding
+-----------------
+
+The feeder decodes each transcendental lane into a set index (9 bits), an
+interval position dx (17 bits, u = dx / 2^17), an exponent offset K (10-bit
+two's complement), a sign, a log flag and a special class. A special class
+other than normal fixes the result whatever the table gives.
+
+========= ====================== =============================================== =======================
+function  special inputs         normal lanes                                    K
+========= ====================== =============================================== =======================
+1/x       NaN: NaN.              index = m[22:16], dx = {m[15:0], 0}, sign = s    127 - E
+          inf: zero, sign s.
+          zero: inf, sign s.
+1/sqrt    NaN: NaN.              index = 128 + 64 (E even) + m[22:17],           -((E - 127) >>> 1)
+          zero: inf, sign s.     dx = m[16:0], sign = 0
+          s = 1 otherwise: NaN.
+          +inf: +0.
+log2      NaN: NaN.              index = 256 + m[22:16], dx = {m[15:0], 0},       E - 127
+          zero: -inf.            log flag = 1
+          s = 1 otherwise: NaN.
+          +inf: +inf.
+2^x       NaN: NaN.              X = M << (E - 127) for E >= 127, else            n (see left)
+          +inf, or E >= 134      M >> (127 - E), 0 for E = 0.
+          with s = 0: +inf.      Xs = X, negated when s = 1 (32 bits).
+          -inf, or E >= 134      n = Xs >>> 23, fr = Xs[22:0].
+          with s = 1: +0.        index = 384 + fr[22:17], dx = fr[16:0], sign = 0
+sin, cos  NaN or inf: NaN.       R = (M << (E - 125)) mod 2^25 for E >= 125,      0
+                                 else M >> (125 - E), 0 for E = 0.
+                                 R negated modulo 2^25 when s = 1.
+                                 cosine adds 2^23 modulo 2^25.
+                                 q = R[24:23], t = R[22:0], w = q[0] ? ~t : t.
+                                 index = 448 + w[22:17], dx = w[16:0],
+                                 sign = q[1]
+reserved  every lane: NaN
+========= ====================== =============================================== =======================
+
+For the sine, R is the argument's fraction of a revolution in units of 2^-25,
+so any finite argument is accepted and the shader's reduction only sets its
+accuracy. The shifts of the 2^x and sine rows drop every bit shifted out.
+
+Polynomial evaluation
+---------------------
+
+The tile selects the set's half of the SRAM word and computes, in exact
+integer arithmetic::
+
+    sq = (dx * dx) >> 17                          17 bits
+    P  = c0 * 2^15 + c1 * dx + c2 * sq            two's complement, value P * 2^-42
+    P  = 0 if P < 0
+    f  = P >> 13, limited to 2^30 - 1             value f * 2^-29
+
+For log2 the result is V = K * 2^29 + f, with sign V < 0 and magnitude |V|,
+taken with X = -29 below. For the other functions the magnitude is f, the sign
+is the lane's and X = K - 29.
+
+Interpolation
+-------------
+
+Pixel p of a quad (0 to 3) lies at xp = x + 16 * (p mod 2) and
+yp = y + 16 * (p / 2), each 17 bits in units of 1/16. The result is
+A * xp/16 + B * yp/16 + C, computed as follows.
+
+Special operands are settled first. Any NaN operand gives NaN. A term A * xp is
+infinite when A is infinite and xp is not 0, and NaN when A is infinite and xp
+is 0, and likewise for B * yp. C is a term of its own. Infinite terms of
+opposite signs give NaN, otherwise any infinite term gives infinity of its
+sign.
+
+The finite path forms three integer terms, each with a biased exponent:
+TA = MA * xp with exponent EA, TB = MB * yp with EB, and TC = MC * 16 with
+EC, where MA, MB, MC are significands (zero for a zero operand). A term is
+zero when its operand is zero or its position is 0. Emax is the largest
+exponent of a non-zero term, and the result is +0 when all three are zero. Each
+non-zero term is aligned as::
+
+    T' = (T * 2^10) >> (Emax - E)            0 when Emax - E >= 51
+
+and the terms are summed with their operands' signs into S. The result has sign
+S < 0, magnitude |S| and X = Emax - 164.
+
+Rounding and range
+------------------
+
+The magnitude F of either class becomes an FP32 value F * 2^X as follows. F = 0
+gives +0. Otherwise let p be the position of F's leading one. The biased
+exponent is p + X + 127, and the fraction is the 23 bits below the leading one
+(zeros fill where F has fewer bits). When p >= 24 the bit below those is the
+round bit, and a round bit of 1 adds one to the fraction. A carry out of the
+fraction adds one to the exponent. A biased exponent of 255 or more gives
+infinity of the sign, and one of 0 or less gives zero of the sign.
+
+Accuracy
+--------
+
+The model's own test (``make model-accuracy``) measures each function against
+a double-precision reference over every exponent and a dense sweep of
+fractions, and prints the largest error in units in the last place of the FP32
+result (for log2 and sine also the largest absolute error, since their results
+pass through zero). The figures are in ``runs/model_accuracy.rst``.
+
+Pipeline
+--------
+
+Acceptance is the rising edge at which ``op_valid`` and ``op_ready`` are both
+high. It is edge 0 in the table below. Tile stage Tk is the tile register
+loaded at edge 1+k+q for quarter q, with the logic that ends there.
+
+=============== ============================================== ==================================
+edge            transcendental, quarter q                      interpolation
+=============== ============================================== ==================================
+0               IN holds the warp, tag, mask and opcode        same
+1+q             the SRAM takes lane 4t+q's set word address;    the quad enters the band's
+                the feeder's lane register takes its fields    interpolation register (edge 1)
+2+q to 9+q      tile stages T1 to T8                           T1 to T8 at edges 2 to 9
+10 to 12        quarters 0 to 2 wait in the gather register    three delay registers
+13              OUT takes quarter 3 from the tile beside the   OUT takes the delayed results
+                gathered lanes
+14              the receiver samples ``res_valid``             same
+=============== ============================================== ==================================
+
+L, the number of clock cycles from the acceptance edge to the edge at which the
+receiver samples ``res_valid`` high, is 14 for every operation. OUT is loaded
+at edge 13, so ``res_*`` change just after it. The tile stages are balanced
+at about 740 ps of logic each: the squarer and the c1 product form in carry-save
+in T2 and are added in T3, c2 * sq forms in T4, the polynomial sum and its
+limits take T5, the log2 addition and absolute value T6, normalisation T7,
+and rounding and special results T8. An interpolation quad uses the same
+arrays in T2 and T3, then alignment, the three-term sum, the absolute value and
+the same normalisation and rounding.
+
+After a transcendental warp ``op_ready`` is low for three cycles, because the
+tile is busy for four. After an interpolation warp it stays high when
+INTERP_LANES is 4 and is low for one cycle when INTERP_LANES is 2. The
+sustained rates are therefore one interpolation warp a cycle (8 x
+INTERP_LANES pixels a cycle) and 8 transcendental lanes a cycle.
+
+A table write or read-back takes one SRAM cycle, the one after an edge at which
+the issue logic withholds ``op_ready`` for it. That edge is the first at which
+``op_ready`` could otherwise be high once the command is pending, so a warp
+accepted before the command reads the old word and every later warp reads the
+new one.
+
+Interpolation lanes
+-------------------
+
+The parameter INTERP_LANES (package ``sfu_pkg``) sets the number of pixels a
+tile evaluates each cycle. Its legal values are 2 and 4, and the built value is
+the default, 4, chosen from trial synthesis (``runs/trial_synthesis.rst``).
+Each lane has two multiplier arrays (25-bit signed by 17-bit unsigned) and one
+normaliser and rounder. Lane 0's arrays form the squarer and the c1 product of
+the quadratic evaluator, which adds one array for c2 * sq. With two lanes a
+quad's pixel pairs (0, 1) and (2, 3) enter T1 on consecutive edges, the
+collector delays the first pair one cycle more than the second, and ready is
+low for one cycle after every interpolation warp.
+
+Floorplan
+---------
+
+The die is 480 by 192 um, about 2.5:1, with its long side south. It holds eight
+slots of 60 um pitch, slot t serving lanes 4t to 4t+3 from west to east.
+
+* The tiles stand in one row along the north edge in orientation R0, 54 by
+  100 um each, with 6 um channels. Each is filled to 58% at the final layout.
+  All tile pins lie on the south edge, ``in_`` and ``out_`` on M3 and M5 under
+  their datapaths and ``coef_`` on M5 above the SRAM's pin edge.
+* The band below the tiles holds each slot's IN and OUT registers along the
+  south edge, its feeder, collector slice and SRAM. The SRAM (16.72 by 84 um)
+  stands upright in orientation MX or R180, so that its read-data pins lie at
+  the north end of its pin edge and its address pins at the south end, beside
+  the feeder. At least 2 um separate it from the tile above.
+* The south edge carries the operand and result pins on M5 and M7 in lane
+  order, lane 0 at the west end, each lane's 32 operand bits beside its 32
+  result bits, then mask, tag, opcode and handshakes at the east end. The
+  register port, both clocks, both resets, ``scan_en``, ``test_mode`` and the
+  scan chains are on the west edge. The north and east edges carry no pins.
+* Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Clocking
+--------
+
+``clk`` (938 ps) clocks the datapath, the issue logic and the core side of the
+register handshake. ``reg_clk`` (5 ns) clocks the register port and the
+register file and is asynchronous to ``clk``. The only signals that cross are
+the command request and acknowledge, each through a two-flop synchronizer
+(``sfu_sync``), the command word, which the register side holds stable while
+the request is high, the read-back word, which the core holds stable while the
+acknowledge is high, and the enable bit shown in the status register.
+
+``clk`` enters at the west edge and runs unloaded to the centre of the band,
+where a balanced tree of equal branches reaches one tap for each slot. Each tap
+drives its tile's clock pin and the slot's registers, so that every IN and OUT
+register lies within 30 ps of the mean arrival. The SRAM's clock is taken about
+40 ps ahead of the feeder's registers to cover its 50 ps input hold at FF.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are active low, asserted asynchronously and released through their domain's
+reset synchronizer (``sfu_reset_sync``). The synchronizer's two async-clear
+flops give an output that falls as soon as the reset is asserted. That output
+only gates ``op_ready`` and ``res_valid`` (core) and ``reg_ack`` (register
+side) at the pins. It then passes two more flops without reset, and the last of
+these drives the synchronous reset of every other flop in the domain, so that
+every flop leaves reset on the same timed edge.
+
+A core reset drops every warp in flight, holds ``op_ready`` and ``res_valid``
+low from the moment it is asserted, clears the enable bit, and clears the core
+side of the register handshake. A command that the register side is still
+requesting runs again once the reset ends. Every command is idempotent, so the
+table keeps its contents and a repeated read returns the same word. The
+tables are never cleared by either reset.
+
+A register-domain reset clears the request, the acknowledge, the status and
+the flags that mark the table address and data words as written. It does not
+clear the table address, the data words or the read selection, which the core
+may still be reading for a command that it has already taken. Warps keep
+flowing.
+
+============ ============================================ ==========================================
+reset        minimum length                               reason
+============ ============================================ ==========================================
+``rst_n``    2 ``clk`` cycles, no condition on            the async flops clear at once and the
+             ``reg_clk``                                  synchronous reset then lasts 4 edges
+``reg_rst_n`` 4 ``reg_clk`` cycles, and at least 12 ``clk`` a command that the core has taken
+             cycles                                       completes and raises its acknowledge
+                                                          before the register side leaves reset
+============ ============================================ ==========================================
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop on a chain except the reset synchronizers' flops and
+the first stages of the two-flop synchronizers. Chains do not mix clock
+domains. Each tile has two chains, which the top threads into its sixteen
+``clk`` chains (``scan_in[15:0]``, ``scan_out[15:0]``, chain 2t+k through tile
+t's chain k and then slot t's band registers). Chain 16 holds the register
+domain. In ``shift`` both clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are 1. ``test_mode`` makes each reset synchronizer pass its
+reset pin straight through, so that test patterns control the resets. In
+``func`` both are 0.
+
+Data registers of each pipeline stage are clocked through ``sfu_clock_gate``,
+enabled by the stage's valid bit, with ``scan_en`` as test enable. Valid bits,
+counters and every other control register are never behind a gate, and gated
+registers carry no reset, because a gate that is closed during reset would keep
+them from seeing it.
+
+Power
+-----
+
+The design has one supply, VDD and VSS. Each table SRAM is counted at 4 mW. The
+rest comes from the testbench's sustained workload run on the final netlist.
+Of the 2.5% static drop allowed on each rail, the tile is given 0.7% and the top
+1.8%.
