@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was read against the requirements by engineers who had no part in it,
+each working concrete cases through it. Every fault they could show is listed
+below with the fix that the specification now carries and the test or run that
+shows it closed. A second reading of the plan added the cases D1 to D3. Bench
+runs are named by their plusargs (``test=NAME``). Runs are recorded in
+``runs/``.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - With two interpolation lanes, warps accepted on consecutive edges both
+       need the tree's first stage at once, and the rate falls to 16 pixels a
+       cycle against 32.
+     - At two lanes the pixel pairs enter T1 on consecutive edges, ready is
+       low for one cycle after every interpolation warp, and the collector
+       aligns the pairs. The interpolation rate is 8 x INTERP_LANES, and the
+       lane count is chosen from trial synthesis at 2 and 4.
+     - ``test=workload`` (``ipa_pixels_per_cycle`` against 8 x
+       INTERP_LANES, ready pattern from the parameter),
+       ``runs/trial_synthesis.rst``
+   * - R2
+     - Interpolation reached OUT one edge before the last transcendental
+       quarter, and sharing the gather register let an interpolation warp and
+       the next transcendental warp overwrite each other's lanes.
+     - A gather register for quarters 0 to 2 and a separate three-stage
+       interpolation delay line, OUT selecting by class, L = 14 for every
+       operation.
+     - ``test=classes`` (class changes at the first ready edge both ways and
+       a random mix, latency asserted for every warp)
+   * - R3
+     - A table read-back found no SRAM cycle under a transcendental stream.
+     - A read-back withholds one acceptance like a write and uses the SRAM
+       cycle that frees.
+     - ``test=tables`` (writes and read-backs during a transcendental
+       stream, ``reg_ack`` within its bound)
+   * - R4
+     - A core reset between the synchronized request and the acknowledge
+       replayed a table write with cleared address and data.
+     - The register file lives in the register domain, every command is
+       self-contained and idempotent, and ``reg_rdata`` loads once when the
+       synchronized acknowledge rises.
+     - ``test=resets`` (``rst_n`` at minimum length in every ``clk`` cycle of
+       a table write and of a read-back, then the table read back)
+   * - R5
+     - ``op_ready`` and ``res_valid`` stayed high for up to a cycle after
+       ``rst_n`` fell, so a warp could be accepted and dropped.
+     - Both are gated at the pin by the reset synchronizer's asynchronously
+       asserted output. The path is bounded in the constraints.
+     - ``test=resets`` (``rst_n`` at random offsets with ``op_valid``
+       streaming)
+   * - R6
+     - A clock trunk from the west edge spread the slot taps by up to 400 ps
+       against 30 ps allowed at port registers.
+     - ``clk`` runs unloaded to the band's centre and a balanced tree reaches
+       one tap per slot.
+     - Clock-tree run of the top (not yet run)
+   * - R7
+     - A stage budget of 830 ps left too little for the scan flop and the
+       derate.
+     - 740 ps of logic per stage, eight tile stages, L = 14 at the ports.
+     - Placed timing of the tile, worst path per stage
+       (``runs/tile_placement.rst``)
+   * - R8
+     - The locked cell counts are twice the estimates, so the size bar sits
+       at three times them.
+     - None. The counts are estimates and the bar guards only against a
+       runaway netlist. The measured counts are reported against the
+       estimates.
+     - ``size`` item of each level, ``runs/trial_synthesis.rst``
+   * - D1
+     - A register-domain reset during a pending table write cleared the
+       address and data words that the core was still to use, and the core
+       then wrote zeros into word 0 of every SRAM.
+     - The table address, data words and read selection have no reset and
+       change only while the handshake is idle. ``reg_rst_n`` clears only the
+       request and flags, and its minimum length covers a command that the
+       core has already taken.
+     - ``test=resets`` (``reg_rst_n`` in every ``clk`` cycle of a table
+       write, then the words read back)
+   * - D2
+     - A TABLE_DATA3 write held across a register-domain reset became a table
+       write of three zero words to word 0.
+     - Flags cleared by ``reg_rst_n`` record writes of the address and data
+       words 0 to 2. A TABLE_DATA3 write with a flag missing is acknowledged
+       without a command and sets STATUS bit 1.
+     - ``test=resets`` (held request across ``reg_rst_n``, STATUS bit 1, word
+       unchanged)
+   * - D3
+     - The asynchronously asserted synchronizer output fed the synchronous
+       reset logic of the table-write controls untimed, so a reset near an
+       edge could leave the write enable set and its address cleared.
+     - That output only gates ``op_ready``, ``res_valid`` and ``reg_ack``.
+       Two further flops without reset drive every synchronous reset, timed
+       as a normal path, in both domains.
+     - Review of ``sfu_reset_sync`` and its placed timing. Zero-delay
+       simulation cannot show this case.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - m1
+     - The input budget was given as 490 ps.
+     - 938 - 375 - 28 ps leaves 535 ps.
+     - Constraints (``constraints/``)
+   * - m2
+     - The path from ``op_valid`` to the IN clock gates had no budget.
+     - About 300 ps of the 535 ps, with a per-slot copy of the ready register.
+     - Placed timing of the top, ``op_valid`` to the westmost IN gate
+       (``runs/top_placement.rst``)
+   * - m3
+     - Clock gates closed during reset kept gated valid flops from seeing it.
+     - Valid and control flops are never gated, and gated data registers
+       carry no reset.
+     - Random-start gate-level runs and the four-state reset simulation (not
+       yet run), one ``res_valid`` per acceptance in every bench run
+   * - m4
+     - The SRAM's 50 ps input hold at FF would need about 5,500 hold buffers.
+     - The SRAM clock is taken about 40 ps early.
+     - FF hold on SRAM pins after clock-tree synthesis (not yet run)
+   * - m5
+     - The top's own registers come to about 8,000, above the 14,000-cell
+       estimate's share.
+     - IN holds the accepted warp, and the planned size follows trial
+       synthesis.
+     - ``runs/trial_synthesis.rst``
+   * - m6
+     - A table write in the bubble cycle after a transcendental warp collided
+       with quarter 2's read.
+     - The write uses the SRAM cycle that a withheld acceptance frees.
+     - ``test=tables`` (a write pending exactly when ``op_ready`` returns)
+   * - m7
+     - ``coef_`` pins on M3 above the SRAM could not be reached.
+     - ``coef_`` pins on M5 beside the SRAM's pin edge, 2 um between SRAM and
+       tile.
+     - Pin access in the top's detailed route (not yet run)
