@@ -1,0 +1,29 @@
+module sfu_reset_sync (
+  input  logic clk,
+  input  logic reset_pin_n,
+  input  logic test_mode,
+  output logic hold_n,
+  output logic reset_n
+);
+
+  logic [1:0] clear_q;
+  logic [1:0] release_q;
+
+  // asserted at once, released on a clock edge
+  always_ff @(posedge clk or negedge reset_pin_n) begin
+    if (!reset_pin_n)
+      clear_q <= 2'b00;
+    else
+      clear_q <= {clear_q[0], 1'b1};
+  end
+
+  // two more stages without reset, so that every other flop of the domain
+  // enters and leaves reset on a timed edge
+  always_ff @(posedge clk)
+    release_q <= {release_q[0], clear_q[1]};
+
+  // test patterns drive the reset pin directly
+  assign hold_n = test_mode ? reset_pin_n : clear_q[1];
+  assign reset_n = test_mode ? reset_pin_n : release_q[1];
+
+endmodule
