@@ -1,0 +1,82 @@
+#!/bin/sh
+# usage: tools/equivalence.sh DESIGN NETLIST STAGES WORK_DIR [scan]
+set -eu
+
+design=$1
+netlist=$2
+stages=$3
+work=$4
+scan=${5:-}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+threads=${THREADS:-4}
+
+# eqcheck refuses links and inputs beside the job, so it runs in the real
+# folder with reference and netlist one level below
+rm -rf "$work"
+mkdir -p "$work"
+work=$(realpath "$work")
+mkdir -p "$work/ref" "$work/net"
+cp -r "$stages" "$work/net/stages"
+
+# A netlist of the layout is compared with scan_en at 0 and without
+# scan_out, which the RTL ties low. The kit's tie cells are marked
+# open_source, which the check reads as undriven, so their nets become
+# constants in the copy.
+if [ "$scan" = scan ]; then
+  awk '/^ *scan_out\);$/ { sub(/,$/, ");", previous); print previous; previous = ""; next }
+       NR > 1 { print previous }
+       { previous = $0 }
+       END { print previous }' "$netlist" |
+    grep -v -e '^ *output \[[0-9]*:0\] scan_out;' -e '^ *assign scan_out\[' |
+    sed -E -e 's/^ *TIELOx1_ASAP7_75t_[A-Z]+ .*\(\.L\((.*)\)\);$/ assign \1 = 1'"'"'b0;/' \
+           -e 's/^ *TIEHIx1_ASAP7_75t_[A-Z]+ .*\(\.H\((.*)\)\);$/ assign \1 = 1'"'"'b1;/' > "$work/net/$design.v"
+  remove="--remove-port scan_out"
+else
+  cp "$netlist" "$work/net/$design.v"
+  remove=""
+fi
+
+libs=""
+for vt in LVT RVT; do
+  libs="$libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+  for group in AO OA SIMPLE; do
+    libs="$libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz"
+  done
+  libs="$libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+done
+
+sources="rtl/sfu_pkg.sv $(ls rtl/*.sv | grep -v sfu_pkg.sv)"
+lib_flags=""
+for lib in $libs; do
+  lib_flags="$lib_flags --lib $lib"
+done
+gatesyn ref --top "$design" $lib_flags $remove --findings "$work/ref/findings.txt" \
+  -o "$work/ref/reference.v" $sources
+
+lib_list=$(echo $libs | sed "s/ /', '/g")
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['ref/reference.v', 'ref/reference.v.boxes']
+  - ['net/$design.v', 'ref/reference.v.boxes']
+verilog_design1_top: '$design'
+verilog_design2_top: '$design'
+liberty_files: ['$lib_list']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+hints: ['net/stages']
+threads: $threads
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+if [ "$scan" = scan ]; then
+  cat >> "$work/job.yaml" <<EOF
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL*']
+EOF
+fi
+
+cd "$work"
+eqcheck --config job.yaml
