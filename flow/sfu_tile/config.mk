@@ -1,0 +1,33 @@
+export DESIGN_NAME = sfu_tile
+export PLATFORM = asap7
+
+TILE_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_HOME := $(abspath $(TILE_FLOW)/../..)
+
+# synthesis is run beforehand
+export SYNTH_NETLIST_FILES ?= $(PROJECT_HOME)/build/synth/sfu_tile/sfu_tile.v
+export SDC_FILE = $(PROJECT_HOME)/constraints/sfu_tile.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# corners and threshold voltages
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ASAP7_USE_VT = LVT RVT
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/sfu_tile/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/sfu_tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/common/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(PROJECT_HOME)/flow/sfu_tile/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_place.tcl
+
+export OR_SEED = 1
+export NUM_CORES = 4
