@@ -215,12 +215,20 @@ edge            transcendental, quarter q                      interpolation
 L, the number of clock cycles from the acceptance edge to the edge at which the
 receiver samples ``res_valid`` high, is 14 for every operation. OUT is loaded
 at edge 13, so ``res_*`` change just after it. The tile stages are balanced
-at about 740 ps of logic each: the squarer and the c1 product form in carry-save
-in T2 and are added in T3, c2 * sq forms in T4, the polynomial sum and its
-limits take T5, the log2 addition and absolute value T6, normalisation T7,
-and rounding and special results T8. An interpolation quad uses the same
-arrays in T2 and T3, then alignment, the three-term sum, the absolute value and
-the same normalisation and rounding.
+at about 740 ps of logic each:
+
+===== ============================================== ==========================================
+stage transcendental lane                            interpolation quad
+===== ============================================== ==========================================
+T2    half select, dx * dx and c1 * dx in carry-save  MA * x and MB * y in carry-save, the rows
+                                                      for x+1 and y+1, Emax and shift amounts
+T3    carry-propagate adds                           carry-propagate adds, alignment shifts
+T4    c2 * sq and c1 * dx in one carry-save tree      the three-term sum of each pixel
+T5    polynomial sum, clamp and limit                magnitude and sign
+T6    log2 addition and absolute value               lane 0 takes the evaluator's or its own
+T7    leading-one detect, normalisation              same
+T8    rounding, range and special results            same
+===== ============================================== ==========================================
 
 After a transcendental warp ``op_ready`` is low for three cycles, because the
 tile is busy for four. After an interpolation warp it stays high when
@@ -240,28 +248,35 @@ Interpolation lanes
 The parameter INTERP_LANES (package ``sfu_pkg``) sets the number of pixels a
 tile evaluates each cycle. Its legal values are 2 and 4, and the built value is
 the default, 4, chosen from trial synthesis (``runs/trial_synthesis.rst``).
-Each lane has two multiplier arrays (25-bit signed by 17-bit unsigned) and one
-normaliser and rounder. Lane 0's arrays form the squarer and the c1 product of
-the quadratic evaluator, which adds one array for c2 * sq. With two lanes a
-quad's pixel pairs (0, 1) and (2, 3) enter T1 on consecutive edges, the
-collector delays the first pair one cycle more than the second, and ready is
-low for one cycle after every interpolation warp.
+The quadratic evaluator has three multiplier arrays of 25-bit signed by 17-bit
+unsigned operands: the squarer, the c1 array and the c2 array. The squarer and
+the c1 array also form the products of every interpolation lane. A quad needs
+only MA * x and MB * y, because the pixels at x+1 and y+1 add MA or MB times
+16 as one more row of the same carry-save tree. Each lane has its own
+alignment, three-term sum, normaliser and rounder, and lane 0's normaliser and
+rounder also format the transcendental result. With two lanes a quad's pixel
+pairs (0, 1) and (2, 3) leave T1 on consecutive edges, the collector delays the
+first pair one cycle more than the second, and ready is low for one cycle
+after every interpolation warp.
 
 Floorplan
 ---------
 
 The die is 480 by 192 um, about 2.5:1, with its long side south. It holds eight
-slots of 60 um pitch, slot t serving lanes 4t to 4t+3 from west to east.
+slots of 59.9 um pitch, the 60 um of the plan on the routing grid, slot t
+serving lanes 4t to 4t+3 from west to east.
 
 * The tiles stand in one row along the north edge in orientation R0, 54 by
-  100 um each, with 6 um channels. Each is filled to 58% at the final layout.
-  All tile pins lie on the south edge, ``in_`` and ``out_`` on M3 and M5 under
-  their datapaths and ``coef_`` on M5 above the SRAM's pin edge.
+  96.4 um each, on a 59.9 um pitch with 5.9 um channels. Each is filled to
+  58% at the final layout. All tile pins lie on the south edge, ``in_`` and
+  ``out_`` on M3 and M5 in lane order, and ``coef_`` on M5 at the west end,
+  above the SRAM's pin edge.
 * The band below the tiles holds each slot's IN and OUT registers along the
   south edge, its feeder, collector slice and SRAM. The SRAM (16.72 by 84 um)
   stands upright in orientation MX or R180, so that its read-data pins lie at
   the north end of its pin edge and its address pins at the south end, beside
-  the feeder. At least 2 um separate it from the tile above.
+  the feeder. It lies under the west part of its tile, with its pin edge 1 um
+  from the ``coef_`` pins, and at least 2 um below the tile.
 * The south edge carries the operand and result pins on M5 and M7 in lane
   order, lane 0 at the west end, each lane's 32 operand bits beside its 32
   result bits, then mask, tag, opcode and handshakes at the east end. The

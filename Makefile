@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+
+include flow/flow.mk
+include flow/sfu_top/top.mk
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
+
+all: cases synth-tile synth-top place-tile
+
+# reference model
+model:
+	$(MAKE) -C model all
+
+cases:
+	$(MAKE) -C model cases
+
+check-cases:
+	$(MAKE) -C model check-cases
+
+model-accuracy:
+	$(MAKE) -C model accuracy
+
+# testbench on the RTL, through the sign-off command
+bench: bench-top bench-tile
+
+bench-top:
+	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfu_top.bench
+
+bench-tile:
+	signoff run signoff/sfu_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfu_tile.bench
+
+mutants:
+	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/sfu_top.mutants
+
+# constraints of the synthesized top
+early-top: synth-top
+	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/sfu_top/sfu_top.v --out build/signoff/sfu_top.early
+
+# what CI runs on every landing
+test: check-cases bench mutants synth-tile equivalence-tile place-tile check-floorplan-tile early-tile early-top

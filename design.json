@@ -1,0 +1,49 @@
+{
+  "top": "sfu_top",
+  "files": [
+    "rtl/sfu_pkg.sv",
+    "rtl/sfu_clock_gate.sv",
+    "rtl/sfu_sync.sv",
+    "rtl/sfu_reset_sync.sv",
+    "rtl/sfu_mul_compress.sv",
+    "rtl/sfu_mul_layer.sv",
+    "rtl/sfu_mul_reduce.sv",
+    "rtl/sfu_mul_array.sv",
+    "rtl/sfu_format_count.sv",
+    "rtl/sfu_format.sv",
+    "rtl/sfu_poly.sv",
+    "rtl/sfu_lane.sv",
+    "rtl/sfu_tile.sv",
+    "rtl/sfu_feeder_decode.sv",
+    "rtl/sfu_feeder.sv",
+    "rtl/sfu_table_ram.sv",
+    "rtl/sfu_issue.sv",
+    "rtl/sfu_collector.sv",
+    "rtl/sfu_reg_if_register.sv",
+    "rtl/sfu_reg_if_core.sv",
+    "rtl/sfu_reg_if.sv",
+    "rtl/sfu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sfu_tb",
+    "files": ["tb/sfu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sfu_model.c",
+  "macros": ["fakeram_256x128", "sfu_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sfu_top/config.mk", "sdc": ["constraints/sfu_top.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": 14},
+  "lineage": {"kind": "own", "documents": []}
+}
