@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at SS
+for setup and FF for hold, in ps. A dash means that the figure was not
+produced by that run.
+
+======================== ============= ======== ========= ======== ========= ===== ============ ==================================
+run                      stage reached WNS      TNS       hold WNS overflow  DRC   area um2     record
+======================== ============= ======== ========= ======== ========= ===== ============ ==================================
+tile synthesis 22:01     synthesis     -95.0    --        --       --        --    2,285.2      ``trial_synthesis.rst``
+top synthesis 22:10      synthesis     -72.4    --        --       --        --    14,670.3     ``trial_synthesis.rst``
+tile, 2 lanes, 22:47     synthesis     -87.3    --        --       --        --    1,523.4      ``trial_synthesis.rst``
+tile placement 22:47     detail place  +16.5    0         -7.4     0.099 gp  --    2,639 cells  ``tile_placement.rst``
+top placement, stand-in  global place  -210.9   -1,464    --       --        --    --           ``top_placement.rst``
+top placement 22:47      detail place  -10.7    -39.9     -9.5     0 (trial) --    4,640 cells  ``top_placement.rst``
+======================== ============= ======== ========= ======== ========= ===== ============ ==================================
+
+Hold before the clock tree is on ideal clocks. The tile's overflow is global
+placement's density overflow. The top's is that of a trial global route.
