@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/equivalence.sh DESIGN NETLIST STAGES WORK_DIR [scan]
+# usage: tools/equivalence.sh DESIGN NETLIST|DEF STAGES WORK_DIR [scan]
 set -eu
 
 design=$1
@@ -9,14 +9,42 @@ work=$4
 scan=${5:-}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 threads=${THREADS:-4}
+budget=${BUDGET_S:-3600}
 
 # eqcheck refuses links and inputs beside the job, so it runs in the real
 # folder with reference and netlist one level below
 rm -rf "$work"
 mkdir -p "$work"
 work=$(realpath "$work")
-mkdir -p "$work/ref" "$work/net"
+mkdir -p "$work/ref" "$work/net" "$work/layout"
 cp -r "$stages" "$work/net/stages"
+
+# netlist of a layout
+case $netlist in
+  *.def)
+    cat > "$work/layout/netlist.tcl" <<EOF
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_def $(realpath "$netlist")
+write_verilog $work/layout/$design.v
+EOF
+    laypnr -no_init -threads "$threads" -exit "$work/layout/netlist.tcl" > "$work/layout/netlist.log" 2>&1 ||
+      { tail -5 "$work/layout/netlist.log"; exit 1; }
+    netlist=$work/layout/$design.v
+    ;;
+esac
+
+# A register that the synthesis did not write points to a layout of an older
+# RTL, which ends as a difference or as no answer, so it is named first.
+grep -v '^#' "$stages/ladder.txt" | awk -F'\t' '$2 == "kept" { print $3 }' | sort > "$work/layout/registers.synthesis"
+sed -n -E 's/^ *(DFF|SDF)[A-Za-z0-9_]+ \\?([^ ]+) .*/\2/p' "$netlist" | sort > "$work/layout/registers.netlist"
+if ! cmp -s "$work/layout/registers.synthesis" "$work/layout/registers.netlist"; then
+  echo "warning: the registers of $2 differ from the synthesis in $stages;" \
+    "$(comm -13 "$work/layout/registers.synthesis" "$work/layout/registers.netlist" | wc -l) only in the netlist," \
+    "$(comm -23 "$work/layout/registers.synthesis" "$work/layout/registers.netlist" | wc -l) only in the synthesis:" \
+    "$(comm -3 "$work/layout/registers.synthesis" "$work/layout/registers.netlist" | head -4 | tr -d '\t' | tr '\n' ' ')"
+fi
 
 # A netlist of the layout is compared with scan_en at 0 and without
 # scan_out, which the RTL ties low. The kit's tie cells are marked
@@ -31,6 +59,12 @@ if [ "$scan" = scan ]; then
     sed -E -e 's/^ *TIELOx1_ASAP7_75t_[A-Z]+ .*\(\.L\((.*)\)\);$/ assign \1 = 1'"'"'b0;/' \
            -e 's/^ *TIEHIx1_ASAP7_75t_[A-Z]+ .*\(\.H\((.*)\)\);$/ assign \1 = 1'"'"'b1;/' > "$work/net/$design.v"
   remove="--remove-port scan_out"
+
+  # a tie left as a cell would be read as undriven
+  if grep -q -E -e 'TIE[HL][IO]x' -e 'scan_out([^A-Za-z0-9_]|$)' "$work/net/$design.v"; then
+    echo "error: a tie cell or scan_out is left in $work/net/$design.v"
+    exit 1
+  fi
 else
   cp "$netlist" "$work/net/$design.v"
   remove=""
@@ -67,7 +101,7 @@ coarse_cells: true
 clock: ['clk']
 hints: ['net/stages']
 threads: $threads
-budget_wall_s: 3600
+budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
