@@ -1,11 +1,13 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include tools/equivalence.mk
 include flow/sfu_top/top.mk
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
+PHONY_CHECKS = check-reset-fanout
+.PHONY: $(PHONY_CHECKS) all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
 
 all: cases synth-tile synth-top place-tile
 
@@ -38,5 +40,11 @@ mutants:
 early-top: synth-top
 	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/sfu_top/sfu_top.v --out build/signoff/sfu_top.early
 
+# the asynchronously asserted reset reaches only the pin gates
+check-reset-fanout: synth-top
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_DIR)/sfu_top/sfu_top.v DESIGN=sfu_top \
+	  sta -no_init -exit scripts/check_reset_fanout.tcl > build/check_reset_fanout.log 2>&1 || { tail -5 build/check_reset_fanout.log; exit 1; }
+	tail -3 build/check_reset_fanout.log
+
 # what CI runs on every landing
-test: check-cases bench mutants synth-tile equivalence-tile place-tile check-floorplan-tile early-tile early-top
+test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault check-floorplan-tile early-tile early-top check-reset-fanout

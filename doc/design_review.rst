@@ -104,8 +104,11 @@ Serious
      - That output only gates ``op_ready``, ``res_valid`` and ``reg_ack``.
        Two further flops without reset drive every synchronous reset, timed
        as a normal path, in both domains.
-     - Review of ``sfu_reset_sync`` and its placed timing. Zero-delay
-       simulation cannot show this case.
+     - ``make check-reset-fanout``: the asynchronous output of each
+       synchronizer reaches only those gates and the first release flop in the
+       synthesized top, and the check fails on a netlist with that output
+       wired into ``u_issue.ready_q``. Zero-delay simulation cannot show
+       this case.
 
 Minor
 -----
