@@ -162,7 +162,11 @@ module sfu_reg_if_register
       read_select_q[4:3] <= read_select_q[4:3] + 2'd1;
   end
 
-  assign command_request = command_request_q;
+  // The request drops as soon as the register reset is asserted. The
+  // synchronous clear comes three reg_clk edges later, by which time a core
+  // that leaves reset together with this domain would take a request left
+  // over from power-up.
+  assign command_request = command_request_q & hold_n;
   assign command_op = command_op_q;
   assign control_value = control_value_q;
   assign table_address = table_address_q;

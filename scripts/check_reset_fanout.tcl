@@ -1,6 +1,8 @@
 # The asynchronously asserted output of each reset synchronizer may reach only
-# the pin gates of the handshake outputs and the first release flop. Any other
-# endpoint would take an untimed reset edge into synchronous logic.
+# the pin gates of the handshake outputs, the first release flop and, on the
+# register side, the request synchronizer, which takes an asynchronous input
+# anyway. Any other endpoint would take an untimed reset edge into
+# synchronous logic.
 
 set platform $::env(PLATFORM_DIR)
 set netlist $::env(NETLIST)
@@ -18,7 +20,7 @@ link_design $top
 
 set allowed {
   u_core_reset_sync {op_ready res_valid u_core_reset_sync.release_q[0]}
-  u_reg_reset_sync {reg_ack u_reg_reset_sync.release_q[0]}
+  u_reg_reset_sync {reg_ack u_reg_reset_sync.release_q[0] u_reg_if.u_request_sync.first_q}
 }
 
 proc endpoints_of {source} {
