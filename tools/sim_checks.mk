@@ -1,0 +1,4 @@
+THREADS ?= 4
+
+# four-state simulation from unknown: $(SIMULATE) rtl|netlist TOP FILE_LIST
+SIMULATE = THREADS=$(THREADS) sh tools/simulate.sh
