@@ -2,6 +2,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/equivalence.mk
+include scripts/sim_checks.mk
 include flow/sfu_top/top.mk
 
 SIGNOFF_JOBS ?= 4
@@ -47,4 +48,4 @@ check-reset-fanout: synth-top
 	tail -3 build/check_reset_fanout.log
 
 # what CI runs on every landing
-test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault check-floorplan-tile early-tile early-top check-reset-fanout
+test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault
