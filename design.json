@@ -26,24 +26,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sfu_tb",
-    "files": ["tb/sfu_tb.sv"],
+    "files": [
+      "tb/sfu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=classes +seed=1 +reg_ns=1.2",
+      "+test=classes +seed=2 +reg_ns=1.2",
+      "+test=directed +reg_ns=1.2",
+      "+test=tables +seed=3",
+      "+test=tables +seed=4 +reg_ns=1.2",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8 +reg_ns=1.2",
+      "+test=resets +seed=9 +reg_ns=1.2",
+      "+test=resets +sweep=rst_n +seed=4 +reg_ns=1.2",
+      "+test=resets +sweep=reg_rst_n +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sfu_model.c",
-  "macros": ["fakeram_256x128", "sfu_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "sfu_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sfu_top/config.mk", "sdc": ["constraints/sfu_top.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 14},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sfu_top/config.mk",
+    "sdc": [
+      "constraints/sfu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 14
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classes +seed=1 +reg_ns=1.2",
+      "+test=classes +seed=2 +reg_ns=1.2",
+      "+test=directed +reg_ns=1.2",
+      "+test=tables +seed=3",
+      "+test=tables +seed=4 +reg_ns=1.2",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8 +reg_ns=1.2",
+      "+test=resets +seed=9 +reg_ns=1.2",
+      "+test=resets +sweep=rst_n +seed=4 +reg_ns=1.2",
+      "+test=resets +sweep=reg_rst_n +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
