@@ -36,7 +36,6 @@ module sfu_reg_if_core
     if (!reset_n) begin
       pending_q <= 1'b0;
       reading_q <= 1'b0;
-      acknowledge_q <= 1'b0;
       enable_q <= 1'b0;
     end else begin
       if (start & control)
@@ -48,12 +47,18 @@ module sfu_reg_if_core
         pending_q <= 1'b0;
 
       reading_q <= pending_q & command_slot & ~command_write_q;
-
-      if ((start & control) | (pending_q & command_slot & command_write_q) | reading_q)
-        acknowledge_q <= 1'b1;
-      else if (~request)
-        acknowledge_q <= 1'b0;
     end
+  end
+
+  // The acknowledge keeps its value through a core reset. A command that
+  // completed just before the reset then stays done, and the request still
+  // in the synchronizer cannot start it again after the register side has
+  // moved its address on.
+  always_ff @(posedge clk) begin
+    if (reset_n & ((start & control) | (pending_q & command_slot & command_write_q) | reading_q))
+      acknowledge_q <= 1'b1;
+    else if (~request)
+      acknowledge_q <= 1'b0;
   end
 
   // The command's address and select are taken when it starts. A command
