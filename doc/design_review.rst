@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by engineers who had no part in it,
 each working concrete cases through it. Every fault they could show is listed
 below with the fix that the specification now carries and the test or run that
-shows it closed. A second reading of the plan added the cases D1 to D3. Bench
+shows it closed. A second reading of the plan added the cases D1 to D3, and the project's own
+checks found D4 and D5 in the RTL. Bench
 runs are named by their plusargs (``test=NAME``). Runs are recorded in
 ``runs/``.
 
@@ -44,15 +45,16 @@ Serious
      - A read-back withholds one acceptance like a write and uses the SRAM
        cycle that frees.
      - ``test=tables`` (writes and read-backs during a transcendental
-       stream, ``reg_ack`` within its bound)
+       stream, ``reg_ack`` within its bound), two seeds
    * - R4
      - A core reset between the synchronized request and the acknowledge
        replayed a table write with cleared address and data.
      - The register file lives in the register domain, every command is
        self-contained and idempotent, and ``reg_rdata`` loads once when the
        synchronized acknowledge rises.
-     - ``test=resets`` (``rst_n`` at minimum length in every ``clk`` cycle of
-       a table write and of a read-back, then the table read back)
+     - ``test=resets +sweep=rst_n`` (``rst_n`` at minimum length at eight
+       offsets in every ``clk`` cycle of a table write and of a read-back,
+       then all 256 words of every SRAM read back)
    * - R5
      - ``op_ready`` and ``res_valid`` stayed high for up to a cycle after
        ``rst_n`` fell, so a warp could be accepted and dropped.
@@ -87,16 +89,16 @@ Serious
        change only while the handshake is idle. ``reg_rst_n`` clears only the
        request and flags, and its minimum length covers a command that the
        core has already taken.
-     - ``test=resets`` (``reg_rst_n`` in every ``clk`` cycle of a table
-       write, then the words read back)
+     - ``test=resets +sweep=reg_rst_n`` (``reg_rst_n`` in every ``clk``
+       cycle of a table write, then word 0 and the written word read back)
    * - D2
      - A TABLE_DATA3 write held across a register-domain reset became a table
        write of three zero words to word 0.
      - Flags cleared by ``reg_rst_n`` record writes of the address and data
        words 0 to 2. A TABLE_DATA3 write with a flag missing is acknowledged
        without a command and sets STATUS bit 1.
-     - ``test=resets`` (held request across ``reg_rst_n``, STATUS bit 1, word
-       unchanged)
+     - ``test=resets +sweep=reg_rst_n`` (held request across ``reg_rst_n``,
+       STATUS bit 1, word unchanged)
    * - D3
      - The asynchronously asserted synchronizer output fed the synchronous
        reset logic of the table-write controls untimed, so a reset near an
@@ -109,6 +111,26 @@ Serious
        synthesized top, and the check fails on a netlist with that output
        wired into ``u_issue.ready_q``. Zero-delay simulation cannot show
        this case.
+
+   * - D4
+     - With both resets asserted together, the core left reset three
+       ``reg_clk`` edges before the register side cleared its request, and
+       took a request left over from power-up, so the enable bit could end
+       set or unknown.
+     - The register side's request is gated by its reset synchronizer's
+       asynchronous output, so it falls as soon as ``reg_rst_n`` is
+       asserted. The request goes to a synchronizer, so no timed path is
+       added.
+     - ``make reset-xcheck`` (four-state run of the synthesized top, both
+       resets at minimum length), which failed before the fix
+   * - D5
+     - A core reset in the cycle after a table write cleared the core's
+       acknowledge. The register side had already seen it and advanced
+       TABLE_ADDR, and the request still in the synchronizer started the
+       command again at the new address, so the word was stored twice.
+     - The core's acknowledge keeps its value through a core reset, so a
+       finished command stays done and an unfinished one still runs again.
+     - ``test=resets +sweep=rst_n``, which failed before the fix
 
 Minor
 -----

@@ -315,13 +315,16 @@ every flop leaves reset on the same timed edge.
 
 A core reset drops every warp in flight, holds ``op_ready`` and ``res_valid``
 low from the moment it is asserted, clears the enable bit, and clears the core
-side of the register handshake. A command that the register side is still
-requesting runs again once the reset ends. Every command is idempotent, so the
-table keeps its contents and a repeated read returns the same word. The
-tables are never cleared by either reset.
+side of the register handshake except its acknowledge. A command that the
+register side is still requesting and that has not been acknowledged runs
+again once the reset ends. Every command is idempotent, so the table keeps its
+contents and a repeated read returns the same word. A command acknowledged
+before the reset stays done, so it never runs again after the register side
+has moved on to the next address. The tables are never cleared by either
+reset.
 
-A register-domain reset clears the request, the acknowledge, the status and
-the flags that mark the table address and data words as written. It does not
+A register-domain reset drops the request to the core as soon as it is
+asserted and clears the acknowledge, the status and the flags that mark the table address and data words as written. It does not
 clear the table address, the data words or the read selection, which the core
 may still be reading for a command that it has already taken. Warps keep
 flowing.
