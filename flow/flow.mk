@@ -16,7 +16,8 @@ FLOW_TILE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/sfu_tile/sfu_tile.v) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth-tile synth-tile-lanes synth-top equivalence-tile place-tile early-tile check-floorplan-tile
+.PHONY: synth-tile synth-tile-lanes synth-top equivalence-tile place-tile early-tile check-floorplan-tile \
+	cts-tile grt-tile route-tile final-tile views-tile signoff-tile
 
 # synthesis
 synth-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
@@ -51,6 +52,73 @@ place-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 	cp $(TILE_RESULTS)/3_place.def $(TILE_WORK)/placed.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TILE_WORK)/placed.def \
 	  IMAGE_FILE=$(TILE_WORK)/sfu_tile_placed.png openroad -no_init -exit flow/common/picture.tcl > $(TILE_WORK)/picture.log 2>&1
+
+# The later stages of the tile each start from the database that the stage
+# before saved, and write a DEF beside every database of their own.
+TILE_DEFS = for stage in $(TILE_RESULTS)/$(1)*.odb; do \
+	  ODB_FILE=$$stage DEF_FILE=$${stage%.odb}.def $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null || exit 1; \
+	done
+
+TILE_PLACE_INPUTS = $(SYNTH_DIR)/sfu_tile/sfu_tile.v constraints/sfu_tile.sdc \
+	$(addprefix flow/sfu_tile/,floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
+	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl place_checks.tcl)
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_PLACE_INPUTS)
+	$(MAKE) place-tile
+
+# clock tree, with timing repaired at both corners
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/sfu_tile/config.mk flow/sfu_tile/pre_cts.tcl \
+		flow/sfu_tile/post_cts.tcl
+	$(FLOW_TILE) do-cts
+	$(call TILE_DEFS,4_)
+
+# global route
+grt-tile: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(FLOW_TILE) do-5_1_grt
+	$(call TILE_DEFS,5_1_)
+
+# detailed route and filler cells
+route-tile: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(FLOW_TILE) do-5_2_route
+	$(FLOW_TILE) do-5_3_fillcell
+	$(FLOW_TILE) do-5_route
+	$(FLOW_TILE) do-5_route.sdc
+	$(call TILE_DEFS,5_2_)
+	$(call TILE_DEFS,5_3_)
+
+# final report, GDS and picture
+final-tile: $(TILE_RESULTS)/6_final.gds
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(FLOW_TILE) do-finish
+	$(FLOW_TILE) do-gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TILE_RESULTS)/6_final.def \
+	  IMAGE_FILE=$(TILE_WORK)/sfu_tile_routed.png openroad -no_init -exit flow/common/picture.tcl > $(TILE_WORK)/picture_routed.log 2>&1
+
+# The tile's LEF and its timing views, one corner a session, because with
+# several corners loaded every view takes the slow clock-to-output.
+TILE_VIEW_DIR = $(TILE_WORK)/views
+
+views-tile: $(TILE_VIEW_DIR)/sfu_tile.lef $(TILE_VIEW_DIR)/sfu_tile_slow.lib $(TILE_VIEW_DIR)/sfu_tile_typical.lib \
+	$(TILE_VIEW_DIR)/sfu_tile_fast.lib
+
+$(TILE_VIEW_DIR)/sfu_tile.lef $(TILE_VIEW_DIR)/sfu_tile_slow.lib $(TILE_VIEW_DIR)/sfu_tile_typical.lib \
+		$(TILE_VIEW_DIR)/sfu_tile_fast.lib &: $(TILE_RESULTS)/6_final.gds constraints/sfu_tile.sdc flow/sfu_tile/views.tcl
+	mkdir -p $(TILE_VIEW_DIR)
+	for corner in slow typical fast; do \
+	  $(FLOW_TILE) run RUN_SCRIPT=$(abspath flow/sfu_tile/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) || exit 1; \
+	done
+
+# sign-off of the routed tile
+signoff-tile: $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/sfu_tile.toml -j 4 --out build/signoff/sfu_tile
 
 # the layout held to the floorplan and scan targets
 check-floorplan-tile: $(TILE_WORK)/placed.def

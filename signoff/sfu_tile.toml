@@ -3,7 +3,8 @@ design = "designs/sfu_tile.json"
 
 [files]
 synth = "build/synth/sfu_tile/sfu_tile.v"
-def = "build/flow_tile/placed.def"
+def = "build/flow_tile/results/asap7/sfu_tile/base/6_final.def"
+gds = "build/flow_tile/results/asap7/sfu_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

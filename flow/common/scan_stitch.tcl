@@ -38,6 +38,38 @@ proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
 
+proc buffer_port {block name stem} {
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set loads [$port_net getITerms]
+  if {$input && [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return
+  }
+  set driver [driver_of $port_net]
+  if {!$input && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    return
+  }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}_buffer]
+  set inner [odb::dbNet_create $block ${stem}_buffered]
+  if {$input} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $inner
+
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -129,3 +161,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   odb::dbNet_destroy $net
   puts "scan stitch: chain $chain holds [llength $order] flops"
 }
+
+# port buffers
+# Port buffering ran before the chains existed and passes over scan_en, which
+# case analysis holds, so the scan ports get their buffers here.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  buffer_port $block "scan_in\[$chain\]" scan_in_$chain
+  buffer_port $block "scan_out\[$chain\]" scan_out_$chain
+}
+buffer_port $block scan_en scan_en
+global_connect

@@ -29,5 +29,16 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_place.tcl
 
+# clock tree
+# The SDC is read again after the tree is built, so that port budgets count
+# from the mean clock arrival, and timing is repaired only then.
+export PRE_CTS_TCL = $(PROJECT_HOME)/flow/sfu_tile/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+# Hold inside a tile reads a few ps worse in flat timing than in the tile
+# alone, so the tile keeps 10 ps in hand at both corners.
+export HOLD_SLACK_MARGIN = 10
+
 export OR_SEED = 1
 export NUM_CORES = 4
