@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/sim_checks.mk
+include scripts/checks/checks.mk
 include flow/sfu_top/top.mk
 
 SIGNOFF_JOBS ?= 4

@@ -1,0 +1,141 @@
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+CHECK_DIR ?= build/own_checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 900
+CHECK_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# inputs
+# Each level's layout is the DEF of its newest database, so that a run in
+# progress is not mixed with the stages of the one before. The flow's final
+# netlist and SPEF go with its final layout, and for an earlier stage
+# stand-ins are written from the layout.
+CHECK_TILE_RESULTS ?= build/flow_tile/results/asap7/sfu_tile/base
+CHECK_TOP_RESULTS ?= build/flow_top/results/asap7/sfu_top/base
+LAYOUT_STAGES = 6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb
+LATEST_DEF = $(addprefix $(1)/,$(patsubst %.odb,%.def,$(shell cd $(1) 2>/dev/null && ls -t $(LAYOUT_STAGES) 2>/dev/null | head -1)))
+FINAL_OR_STAND_IN = $(if $(filter %/6_final.def,$(1)),$(dir $(1))6_final.$(2),$(CHECK_DIR)/views/$(3).$(2))
+
+# The layouts are looked up once, because the flow may write a newer stage
+# while the checks run.
+CHECK_TILE_DEF ?= $(call LATEST_DEF,$(CHECK_TILE_RESULTS))
+CHECK_TOP_DEF ?= $(call LATEST_DEF,$(CHECK_TOP_RESULTS))
+CHECK_TILE_DEF := $(CHECK_TILE_DEF)
+CHECK_TOP_DEF := $(CHECK_TOP_DEF)
+CHECK_TILE_NETLIST ?= $(call FINAL_OR_STAND_IN,$(CHECK_TILE_DEF),v,sfu_tile)
+CHECK_TOP_NETLIST ?= $(call FINAL_OR_STAND_IN,$(CHECK_TOP_DEF),v,sfu_top)
+CHECK_TILE_SPEF ?= $(call FINAL_OR_STAND_IN,$(CHECK_TILE_DEF),spef,sfu_tile)
+CHECK_TOP_SPEF ?= $(call FINAL_OR_STAND_IN,$(CHECK_TOP_DEF),spef,sfu_top)
+
+CHECK_TILE_SDC ?= constraints/sfu_tile.sdc
+CHECK_TOP_SDC ?= constraints/sfu_top.sdc
+
+# the tile's abstract and timing views that the top's layout was built with
+CHECK_TILE_LEF ?= $(or $(TILE_LEF),build/flow_top/tile_views/sfu_tile.lef)
+CHECK_TILE_SLOW_LIB ?= $(or $(TILE_SLOW_LIB),build/flow_top/tile_views/sfu_tile_slow.lib)
+CHECK_TILE_FAST_LIB ?= $(or $(TILE_FAST_LIB),build/flow_top/tile_views/sfu_tile_fast.lib)
+CHECK_SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+CHECK_LIMITS = STAGE_SPREAD_PS=$(STAGE_SPREAD_PS) FANOUT_LIMIT=$(FANOUT_LIMIT) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	FLAT_SLACK_PS=$(FLAT_SLACK_PS)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMITS)
+TILE_CHECK_ENV = $(CHECK_ENV) DESIGN=sfu_tile DEF_FILE=$(CHECK_TILE_DEF) SPEF_FILE=$(CHECK_TILE_SPEF) \
+	SDC_FILE=$(CHECK_TILE_SDC)
+TOP_CHECK_ENV = $(CHECK_ENV) DESIGN=sfu_top DEF_FILE=$(CHECK_TOP_DEF) SPEF_FILE=$(CHECK_TOP_SPEF) \
+	SDC_FILE=$(CHECK_TOP_SDC) MACRO_LEFS="$(CHECK_TILE_LEF) $(CHECK_SRAM_LEF)" \
+	MACRO_LIBS_SLOW="$(CHECK_TILE_SLOW_LIB) $(CHECK_SRAM_LIB)" MACRO_LIBS_FAST="$(CHECK_TILE_FAST_LIB) $(CHECK_SRAM_LIB)"
+FLAT_CHECK_ENV = $(CHECK_ENV) DESIGN=sfu_top SDC_FILE=$(CHECK_TOP_SDC) \
+	TILE_NETLIST_FILE=$(CHECK_TILE_NETLIST) TOP_NETLIST_FILE=$(CHECK_TOP_NETLIST) \
+	TILE_SPEF_FILE=$(CHECK_TILE_SPEF) TOP_SPEF_FILE=$(CHECK_TOP_SPEF) \
+	MACRO_LIBS_SLOW=$(CHECK_SRAM_LIB) MACRO_LIBS_FAST=$(CHECK_SRAM_LIB)
+
+OPENROAD_CHECK = openroad -threads $(CHECK_THREADS) -no_init -exit
+STA_CHECK = sta -threads $(CHECK_THREADS) -no_init -exit
+
+# $(call CHECK_RUN,LOG,COMMAND) keeps the tool's log and shows the check's own
+# lines. A crash, a time-out or a run that ends without PASS fails.
+CHECK_QUIET = ^\[(INFO|WARNING) |^Warning [0-9]+:|^(OpenROAD|OpenSTA) |^Features|^This |^Components|^License|^under |^  [^ ]+$$|^$$
+CHECK_RUN = mkdir -p $(CHECK_DIR); \
+	timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -v -E '$(CHECK_QUIET)' $(CHECK_DIR)/$(1).log; \
+	if [ $$status -eq 124 ]; then echo "$(1): no result after $(CHECK_TIMEOUT) s: FAIL"; \
+	elif [ $$status -ne 0 ] && ! grep -q ': FAIL$$' $(CHECK_DIR)/$(1).log; then echo "$(1): could not run: FAIL"; \
+	elif [ $$status -eq 0 ] && ! grep -q ': PASS$$' $(CHECK_DIR)/$(1).log; then echo "$(1): no verdict: FAIL"; status=1; fi; \
+	exit $$status
+
+OWN_CHECKS = own-stage-balance own-control-fanout-tile own-control-fanout-top own-slvt-share-tile own-slvt-share-top \
+	own-flat-timing-setup own-flat-timing-hold own-flat-timing-hold-shift \
+	own-clock-slew-tile-func own-clock-slew-tile-shift own-clock-slew-top-func own-clock-slew-top-shift
+
+.PHONY: own-checks own-control-fanout own-slvt-share own-flat-timing own-clock-slew $(OWN_CHECKS)
+
+# every check runs, and the summary names those that failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
+	    CHECK_TILE_DEF=$(CHECK_TILE_DEF) CHECK_TOP_DEF=$(CHECK_TOP_DEF) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-control-fanout: own-control-fanout-tile own-control-fanout-top
+own-slvt-share: own-slvt-share-tile own-slvt-share-top
+own-flat-timing: own-flat-timing-setup own-flat-timing-hold own-flat-timing-hold-shift
+own-clock-slew: own-clock-slew-tile-func own-clock-slew-tile-shift own-clock-slew-top-func own-clock-slew-top-shift
+
+# stand-in netlists and parasitics
+VIEWS_RUN = mkdir -p $(CHECK_DIR)/views; \
+	timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_DIR)/$(1).log 2>&1 || { grep -v -E '$(CHECK_QUIET)' $(CHECK_DIR)/$(1).log; exit 1; }; \
+	tail -1 $(CHECK_DIR)/$(1).log
+
+$(CHECK_DIR)/views/sfu_tile.v $(CHECK_DIR)/views/sfu_tile.spef &: $(CHECK_TILE_DEF) $(CHECK_SCRIPTS)/views.tcl
+	@$(call VIEWS_RUN,views_tile,env $(TILE_CHECK_ENV) NETLIST_OUT=$(CHECK_DIR)/views/sfu_tile.v \
+	  SPEF_OUT=$(CHECK_DIR)/views/sfu_tile.spef $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/views.tcl)
+
+$(CHECK_DIR)/views/sfu_top.v $(CHECK_DIR)/views/sfu_top.spef &: $(CHECK_TOP_DEF) $(CHECK_SCRIPTS)/views.tcl
+	@$(call VIEWS_RUN,views_top,env $(TOP_CHECK_ENV) NETLIST_OUT=$(CHECK_DIR)/views/sfu_top.v \
+	  SPEF_OUT=$(CHECK_DIR)/views/sfu_top.spef $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/views.tcl)
+
+# tile stage balance at SS
+own-stage-balance: $(CHECK_TILE_SPEF)
+	@$(call CHECK_RUN,stage_balance,env $(TILE_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/stage_balance.tcl)
+
+# control register fanout and SLVT share, at each level
+own-control-fanout-tile:
+	@$(call CHECK_RUN,control_fanout_tile,env $(TILE_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/control_fanout.tcl)
+
+own-control-fanout-top:
+	@$(call CHECK_RUN,control_fanout_top,env $(TOP_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/control_fanout.tcl)
+
+own-slvt-share-tile:
+	@$(call CHECK_RUN,slvt_share_tile,env $(TILE_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/slvt_share.tcl)
+
+own-slvt-share-top:
+	@$(call CHECK_RUN,slvt_share_top,env $(TOP_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/slvt_share.tcl)
+
+# flat timing of the top with every tile's netlist and parasitics, one corner
+# a session
+FLAT_INPUTS = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)
+
+own-flat-timing-setup: $(FLAT_INPUTS)
+	@$(call CHECK_RUN,flat_timing_setup,env $(FLAT_CHECK_ENV) TIMING_CORNER=slow SIGNOFF_MODE=func \
+	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
+
+own-flat-timing-hold: $(FLAT_INPUTS)
+	@$(call CHECK_RUN,flat_timing_hold,env $(FLAT_CHECK_ENV) TIMING_CORNER=fast SIGNOFF_MODE=func \
+	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
+
+# The scan chains cross from each tile into its slot's band registers, so
+# hold in shift mode is timed flat as well.
+own-flat-timing-hold-shift: $(FLAT_INPUTS)
+	@$(call CHECK_RUN,flat_timing_hold_shift,env $(FLAT_CHECK_ENV) TIMING_CORNER=fast SIGNOFF_MODE=shift \
+	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
+
+# clock-path slew, where the SDC limits it
+own-clock-slew-tile-func own-clock-slew-tile-shift: own-clock-slew-tile-%: $(CHECK_TILE_SPEF)
+	@$(call CHECK_RUN,clock_slew_tile_$*,env $(TILE_CHECK_ENV) SIGNOFF_MODE=$* $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/clock_slew.tcl)
+
+own-clock-slew-top-func own-clock-slew-top-shift: own-clock-slew-top-%: $(CHECK_TOP_SPEF)
+	@$(call CHECK_RUN,clock_slew_top_$*,env $(TOP_CHECK_ENV) SIGNOFF_MODE=$* $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/clock_slew.tcl)
