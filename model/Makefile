@@ -6,7 +6,7 @@ CFLAGS := -O2 -std=c99 -Wall -Wextra
 LDLIBS := -lm
 
 TOOLS := $(BUILD)/sfu_gen_table $(BUILD)/sfu_gen_cases $(BUILD)/sfu_trace $(BUILD)/sfu_accuracy
-WARP_SETS := ipa sfu mixed special masks reserved update
+WARP_SETS := ipa sfu mixed special masks reserved update normalize
 CASE_FILES := table.hex table_alt.hex $(foreach set,$(WARP_SETS),warps_$(set).hex)
 
 .PHONY: all cases check-cases accuracy clean

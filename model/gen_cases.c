@@ -338,6 +338,254 @@ static void set_update(random_source *source, sfu_warp *warp, unsigned number)
     warp->mask = random_mask(source);
 }
 
+/* interpolation sums with the leading one at every position of the normaliser */
+
+/*
+ * the largest |S| is 2^10 * (2 * (2^24 - 1) * 65551 + 16 * (2^24 - 1)), just
+ * above 2^51, so bit 51 is the highest that a sum can reach and bit 52 of the
+ * normaliser stays clear for every input.
+ */
+#define NORMALIZE_TOP 51
+#define NORMALIZE_PATTERNS 3
+#define NORMALIZE_TARGET_WARPS (4 * (NORMALIZE_TOP + 1) * NORMALIZE_PATTERNS)
+#define NORMALIZE_WARPS (NORMALIZE_TARGET_WARPS + 2)
+#define SIGNIFICAND_LOW (INT64_C(1) << 23)
+#define SIGNIFICAND_HIGH (INT64_C(1) << 24)
+
+static int leading_one(uint64_t value)
+{
+    int position = -1;
+
+    while (value) {
+        position++;
+        value >>= 1;
+    }
+    return position;
+}
+
+/*
+ * warp number n gives each quad the same leading-one position and pattern,
+ * and quad q aims at pixel (q + n) mod 4, so four warps in a row reach every
+ * pixel of every tile. The patterns are the power of two, ones down to the
+ * lowest bit the construction can set, and random bits below the leading one.
+ */
+static uint64_t normalize_target(unsigned number, unsigned quad, unsigned *pixel)
+{
+    unsigned group = number / 4;
+    int position = (int)(group / NORMALIZE_PATTERNS);
+    unsigned pattern = group % NORMALIZE_PATTERNS;
+    uint64_t top = UINT64_C(1) << position;
+    uint64_t below = top - 1;
+    random_source source;
+    int lowest;
+
+    *pixel = (quad + number) % 4;
+
+    /* the low sums come from C alone, the high ones from whole terms */
+    if (position < 24)
+        lowest = 0;
+    else if (position < 34)
+        lowest = position - 23;
+    else
+        lowest = 10;
+    below &= ~((UINT64_C(1) << lowest) - 1);
+
+    /* keep a sum at bit 51 within reach of the largest terms */
+    if (position == NORMALIZE_TOP)
+        below &= (UINT64_C(1) << 37) - 1;
+
+    source.state = 0x2545f4914f6cdd1du ^ ((uint64_t)(number * 8 + quad + 1) * 0x9e3779b97f4a7c15u);
+    (void)next(&source);
+
+    if (pattern == 0)
+        return top;
+    if (pattern == 1)
+        return top | below;
+    return top | (next(&source) & below);
+}
+
+static int exponent_for(random_source *source, int position)
+{
+    int low = position < 34 ? 40 : 20;
+
+    return low + (int)below(source, 160);
+}
+
+/* A and B cancel at the pixel, and C sits 37 - position below them */
+static void low_sum_quad(random_source *source, uint32_t *word, unsigned pixel, uint64_t magnitude)
+{
+    int position = leading_one(magnitude);
+    int exponent = exponent_for(source, position);
+    uint32_t sign = bits(source, 1);
+    uint32_t fraction = bits(source, 23);
+    uint32_t both = 16 + below(source, 65520);
+    uint64_t significand;
+
+    if (position <= 23)
+        significand = magnitude << (23 - position);
+    else
+        significand = magnitude >> (position - 23);
+
+    word[0] = make_float(sign, exponent, fraction);
+    word[1] = make_float(sign ^ 1, exponent, fraction);
+    word[2] = make_float(bits(source, 1), exponent - (37 - position), (uint32_t)significand);
+    word[3] = ((both - 16 * (pixel >> 1)) << 16) | (both - 16 * (pixel & 1));
+}
+
+/*
+ * all three terms share one exponent and yp = xp - 1, so
+ * N = MA * xp + sB * MB * yp + sC * 16 * MC has a solution for MB in every
+ * residue class modulo xp. The search draws C, the sign of B and xp, then
+ * picks MB in its class and takes MA from the rest.
+ */
+static int high_sum_quad(random_source *source, uint32_t *word, unsigned pixel, uint64_t magnitude)
+{
+    int64_t n = (int64_t)(magnitude >> 10);
+    int64_t xp_high = 65535 + 16 * (int64_t)(pixel & 1);
+    int64_t yp_high = 65535 + 16 * (int64_t)(pixel >> 1);
+    int exponent = exponent_for(source, leading_one(magnitude));
+    uint32_t sign = bits(source, 1);
+    unsigned attempt;
+
+    if (xp_high > yp_high + 1)
+        xp_high = yp_high + 1;
+
+    for (attempt = 0; attempt < 1000000; attempt++) {
+        int64_t mc = 0;
+        int64_t c_sign = below(source, 2) ? 1 : -1;
+        int64_t b_sign = below(source, 2) ? 1 : -1;
+        int64_t t;
+        int64_t xp;
+        int64_t yp;
+        int64_t residue;
+        int64_t mb_low;
+        int64_t mb_high;
+        int64_t first;
+        int64_t last;
+        int64_t mb;
+        int64_t ma;
+
+        if (below(source, 3))
+            mc = SIGNIFICAND_LOW + (int64_t)bits(source, 23);
+        t = n - c_sign * 16 * mc;
+
+        if (b_sign > 0) {
+            int64_t pair = t / xp_high + 1;
+
+            if (pair < SIGNIFICAND_HIGH)
+                pair = SIGNIFICAND_HIGH;
+            if (pair >= 2 * SIGNIFICAND_HIGH)
+                continue;
+            pair += (int64_t)below(source, (uint32_t)(2 * SIGNIFICAND_HIGH - pair));
+            xp = t / pair;
+        } else {
+            int64_t least = (t < 0 ? -t : t) / SIGNIFICAND_LOW + 2;
+
+            xp = least + (int64_t)below(source, 65536);
+        }
+        if (xp < 17 || xp > xp_high)
+            continue;
+        yp = xp - 1;
+
+        /* MA in range bounds MB from both sides */
+        if (b_sign > 0) {
+            mb_low = (t - SIGNIFICAND_HIGH * xp) / yp + 1;
+            mb_high = (t - SIGNIFICAND_LOW * xp) / yp;
+        } else {
+            mb_low = (SIGNIFICAND_LOW * xp - t + yp - 1) / yp;
+            mb_high = (SIGNIFICAND_HIGH * xp - t) / yp;
+        }
+        if (mb_low < SIGNIFICAND_LOW)
+            mb_low = SIGNIFICAND_LOW;
+        if (mb_high > SIGNIFICAND_HIGH - 1)
+            mb_high = SIGNIFICAND_HIGH - 1;
+
+        residue = ((-b_sign * t) % xp + xp) % xp;
+        first = mb_low + ((residue - mb_low) % xp + xp) % xp;
+        if (first > mb_high)
+            continue;
+        last = first + (mb_high - first) / xp * xp;
+        mb = first + (int64_t)below(source, (uint32_t)((last - first) / xp + 1)) * xp;
+        ma = (t - b_sign * mb * yp) / xp;
+        if (ma < SIGNIFICAND_LOW || ma >= SIGNIFICAND_HIGH || ma * xp + b_sign * mb * yp != t)
+            continue;
+
+        word[0] = make_float(sign, exponent, (uint32_t)ma);
+        word[1] = make_float(sign ^ (b_sign < 0), exponent, (uint32_t)mb);
+        word[2] = mc ? make_float(sign ^ (c_sign < 0), exponent, (uint32_t)mc) : sign << 31;
+        word[3] = ((uint32_t)(yp - 16 * (pixel >> 1)) << 16) | (uint32_t)(xp - 16 * (pixel & 1));
+        return 0;
+    }
+    return 1;
+}
+
+static void set_normalize(random_source *source, sfu_warp *warp, unsigned number)
+{
+    unsigned quad;
+
+    warp->code = SFU_OP_IPA;
+    warp->mask = 0xffffffffu;
+    for (quad = 0; quad < 8; quad++) {
+        uint32_t *word = &warp->data[4 * quad];
+        unsigned pixel;
+        uint64_t magnitude;
+
+        /* the last warps hold three equal terms of one sign at the largest x and y */
+        if (number >= NORMALIZE_TARGET_WARPS) {
+            uint32_t sign = number & 1;
+            int exponent = 20 + (int)below(source, 180);
+
+            word[0] = make_float(sign, exponent, 0x7fffff);
+            word[1] = make_float(sign, exponent, 0x7fffff);
+            word[2] = make_float(sign, exponent, 0x7fffff);
+            word[3] = 0xffffffffu;
+            continue;
+        }
+
+        magnitude = normalize_target(number, quad, &pixel);
+        if (leading_one(magnitude) < 34)
+            low_sum_quad(source, word, pixel, magnitude);
+        else if (high_sum_quad(source, word, pixel, magnitude))
+            memset(word, 0, 4 * sizeof *word);
+    }
+}
+
+/* each quad reaches its target, and the whole set reaches every position in every lane */
+static int check_normalize(const sfu_warp *warp, unsigned number, uint64_t reached[SFU_LANES])
+{
+    unsigned quad;
+    unsigned pixel;
+
+    for (quad = 0; quad < 8; quad++) {
+        const uint32_t *word = &warp->data[4 * quad];
+        unsigned target_pixel = 0;
+        uint64_t target = 0;
+
+        if (number < NORMALIZE_TARGET_WARPS)
+            target = normalize_target(number, quad, &target_pixel);
+
+        for (pixel = 0; pixel < 4; pixel++) {
+            sfu_pixel_trace trace;
+            int position;
+
+            sfu_pixel(word[0], word[1], word[2], word[3], pixel, &trace);
+            position = leading_one(trace.value.magnitude);
+            if (trace.special == SFU_SPECIAL_NONE && position >= 0)
+                reached[4 * quad + pixel] |= UINT64_C(1) << position;
+
+            if (number >= NORMALIZE_TARGET_WARPS ? position != NORMALIZE_TOP
+                : pixel == target_pixel && (trace.value.magnitude != target
+                                            || position != leading_one(target)
+                                            || trace.special != SFU_SPECIAL_NONE)) {
+                fprintf(stderr, "normalize: warp %u quad %u pixel %u has |S| %llx, intended %llx\n", number, quad,
+                        pixel, (unsigned long long)trace.value.magnitude, (unsigned long long)target);
+                return 1;
+            }
+        }
+    }
+    return 0;
+}
+
 typedef struct {
     const char *name;
     unsigned count;
@@ -353,6 +601,7 @@ static const warp_set sets[] = {
     {"masks", 256, 0xe7037ed1a0b428dbu, set_masks},
     {"reserved", 45, 0x8ebc6af09c88c6e3u, set_reserved},
     {"update", 200, 0x589965cc75374cc3u, set_update},
+    {"normalize", NORMALIZE_WARPS, 0x94d049bb133111ebu, set_normalize},
 };
 
 /* output */
@@ -371,6 +620,8 @@ static int write_set(const warp_set *set, const char *directory, const sfu_table
     char path[4096];
     FILE *file;
     unsigned number;
+    unsigned lane;
+    uint64_t reached[SFU_LANES] = {0};
     int digit;
 
     source.state = set->seed;
@@ -393,8 +644,6 @@ static int write_set(const warp_set *set, const char *directory, const sfu_table
         sfu_warp_eval(&warp, alternate, expect_alternate);
 
         if (set->fill == set_update) {
-            unsigned lane;
-
             for (lane = 0; lane < SFU_LANES; lane++) {
                 if (((warp.mask >> lane) & 1) && expect[lane] == expect_alternate[lane]) {
                     fprintf(stderr, "%s: warp %u lane %u does not change with the table\n", set->name, number, lane);
@@ -404,11 +653,25 @@ static int write_set(const warp_set *set, const char *directory, const sfu_table
             }
         }
 
+        if (set->fill == set_normalize && check_normalize(&warp, number, reached)) {
+            fclose(file);
+            return 1;
+        }
+
         fprintf(file, "%x%02x%08x", warp.code, warp.tag, warp.mask);
         put_words(file, warp.data);
         put_words(file, expect);
         put_words(file, expect_alternate);
         fputc('\n', file);
+    }
+
+    for (lane = 0; set->fill == set_normalize && lane < SFU_LANES; lane++) {
+        if (reached[lane] != (UINT64_C(1) << (NORMALIZE_TOP + 1)) - 1) {
+            fprintf(stderr, "normalize: lane %u reaches the positions %llx only\n", lane,
+                    (unsigned long long)reached[lane]);
+            fclose(file);
+            return 1;
+        }
     }
 
     /* the terminator is code 15 with every result 0xffffffff, which no warp can give */

@@ -23,7 +23,8 @@ module sfu_tb;
   localparam int FILE_MASKS = 4;
   localparam int FILE_RESERVED = 5;
   localparam int FILE_UPDATE = 6;
-  localparam int FILE_COUNT = 7;
+  localparam int FILE_NORMALIZE = 7;
+  localparam int FILE_COUNT = 8;
 
   localparam int MAIN = 0;
   localparam int ALT = 1;
@@ -233,7 +234,8 @@ module sfu_tb;
       FILE_SPECIAL: return "special";
       FILE_MASKS: return "masks";
       FILE_RESERVED: return "reserved";
-      default: return "update";
+      FILE_UPDATE: return "update";
+      default: return "normalize";
     endcase
   endfunction
 
@@ -323,6 +325,20 @@ module sfu_tb;
     pool_used = index;
     $display("LOAD %s: %0d warps", path, file_count[file]);
   endtask
+
+  function automatic int pool_add(input logic [3:0] code, input logic [31:0] mask, input logic [1023:0] data,
+                                  input logic [1023:0] expected);
+    int index;
+
+    if (pool_used >= POOL_SIZE) begin
+      abort_run("bench fault: no room in the pool for a directed warp");
+      return 0;
+    end
+    index = pool_used;
+    pool[index] = {code, 8'(random_word()), mask, data, expected, expected};
+    pool_used++;
+    return index;
+  endfunction
 
   function automatic int random_warp_of(input int file);
     if (!file_loaded[file]) begin
@@ -1663,6 +1679,7 @@ module sfu_tb;
     load_warps(FILE_SPECIAL);
     load_warps(FILE_MASKS);
     load_warps(FILE_RESERVED);
+    load_warps(FILE_NORMALIZE);
     reset_at_start();
     check_defaults();
 
@@ -1704,6 +1721,25 @@ module sfu_tb;
     reg_check(REG_STATUS);
     read_table_word(16, 6);
 
+    // table writes after a register reset
+    // each flag is set before the reset, so that a flag the reset fails to
+    // clear launches the write and changes word 0x10.
+    for (int missing = 0; missing < 4; missing++) begin
+      reg_write(REG_TABLE_ADDR, 16);
+      for (int part = 0; part < 3; part++)
+        reg_write(REG_TABLE_DATA0 + part, table_alt[16][32*part +: 32]);
+      reg_reset_now();
+      if (missing != 3)
+        reg_write(REG_TABLE_ADDR, 16);
+      for (int part = 0; part < 3; part++)
+        if (part != missing)
+          reg_write(REG_TABLE_DATA0 + part, table_alt[16][32*part +: 32]);
+      reg_write(REG_TABLE_DATA3, table_alt[16][127:96]);
+      reg_check(REG_STATUS);
+      reg_check(REG_TABLE_ADDR);
+    end
+    read_table_word(16, 5);
+
     // ignored READ_DATA write
     reg_write(REG_TABLE_ADDR, 8'h40);
     reg_write(REG_READ_SELECT, 5'h02);
@@ -1711,6 +1747,17 @@ module sfu_tb;
     reg_write(REG_READ_DATA, 32'hFFFF_FFFF);
     reg_read(REG_READ_DATA, value);
     reg_check(REG_READ_SELECT);
+
+    // resets in test mode, which passes each reset pin straight through
+    test_mode = 1'b1;
+    both_resets_now();
+    check_defaults();
+    read_table_word(16, 1);
+    core_reset_now();
+    reg_reset_now();
+    check_defaults();
+    read_table_word(255, 7);
+    test_mode = 1'b0;
 
     // warps waiting for enable
     plan_clear();
@@ -1724,11 +1771,40 @@ module sfu_tb;
     reg_check(REG_CONTROL);
     wait_plan_done();
 
-    // masks and reserved codes, unbroken
+    // masks, reserved codes and normaliser positions, unbroken
     plan_clear();
     plan_add_file(FILE_MASKS, SEGMENT_NONE);
     plan_add_file(FILE_RESERVED, SEGMENT_NONE);
+    plan_add_file(FILE_NORMALIZE, SEGMENT_NONE);
     wait_plan_done();
+    drain();
+
+    // coefficients at the ends of their fields
+    // set 32 takes the largest c0 and c1, so P passes 2^43 and f is limited
+    // to 2^30 - 1, which rounds up to 2^(K+1). set 33 takes c0 = 0 and the
+    // most negative c1, so P is below zero and clamps, and its lanes give +0.
+    write_table_word(16, {28'd0, 21'h10_0000, 15'd0, 28'hFFF_FFFF, 21'h0F_FFFF, 15'd0});
+    plan_clear();
+    for (int count = 0; count < 8; count++) begin
+      logic [1023:0] data;
+      logic [1023:0] expected;
+      logic          sign;
+      logic          half;
+      logic [7:0]    exponent;
+
+      for (int lane = 0; lane < 32; lane++) begin
+        sign = 1'(random_word());
+        half = 1'((lane + count) % 2);
+        exponent = 8'(random_range(1, 254));
+        data[32*lane +: 32] = {sign, exponent, 6'h10, half, 16'(random_range(1, 65535))};
+        expected[32*lane +: 32] = half ? 32'd0 : {sign, 8'd255 - exponent, 23'd0};
+      end
+      plan_add(pool_add(OP_RCP, '1, data, expected), SEGMENT_NONE);
+    end
+    wait_plan_done();
+    drain();
+    write_table_word(16, table_main[16]);
+    read_table_word(16, 4);
 
     // enable toggled under traffic
     plan_clear();
@@ -1749,8 +1825,10 @@ module sfu_tb;
     drain();
     read_table_word(0, 7);
     read_table_word(255, 0);
-    $display("CHECK directed: register map, dropped fourth data words, READ_DATA writes, enable gating, %0d special, %0d mask and %0d reserved warps",
-             file_count[FILE_SPECIAL], file_count[FILE_MASKS], file_count[FILE_RESERVED]);
+    $display("CHECK directed: register map, dropped fourth data words, flags after register resets, READ_DATA writes, resets in test mode, enable gating");
+    $display("CHECK directed: 8 reciprocal warps with P limited at 2^43 and clamped below zero");
+    $display("CHECK directed: %0d special, %0d mask, %0d reserved and %0d normaliser warps",
+             file_count[FILE_SPECIAL], file_count[FILE_MASKS], file_count[FILE_RESERVED], file_count[FILE_NORMALIZE]);
   endtask
 
   // table updates in a stream
