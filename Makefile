@@ -44,6 +44,7 @@ early-top: synth-top
 
 # the asynchronously asserted reset reaches only the pin gates
 check-reset-fanout: synth-top
+	mkdir -p build
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_DIR)/sfu_top/sfu_top.v DESIGN=sfu_top \
 	  sta -no_init -exit scripts/check_reset_fanout.tcl > build/check_reset_fanout.log 2>&1 || { tail -5 build/check_reset_fanout.log; exit 1; }
 	tail -3 build/check_reset_fanout.log

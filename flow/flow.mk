@@ -24,9 +24,11 @@ synth-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 synth-top: $(SYNTH_DIR)/sfu_top/sfu_top.v
 
 $(SYNTH_DIR)/sfu_tile/sfu_tile.v: $(RTL) constraints/sfu_tile.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,sfu_tile,$(SYNTH_DIR)/sfu_tile) > $(SYNTH_DIR)/sfu_tile.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_tile.log; exit 1)
 
 $(SYNTH_DIR)/sfu_top/sfu_top.v: $(RTL) constraints/sfu_top.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,sfu_top,$(SYNTH_DIR)/sfu_top) > $(SYNTH_DIR)/sfu_top.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_top.log; exit 1)
 
 # the trial at two interpolation lanes, from a copy of the package
