@@ -23,8 +23,9 @@ SCAN_TILE_NETLIST ?= $(lastword $(sort $(wildcard build/flow_tile/results/asap7/
 SCAN_TOP_NETLIST ?= $(lastword $(sort $(wildcard build/flow_top/results/asap7/sfu_top/base/*.def)))
 SCAN_TILE_LEF ?= $(or $(TILE_LEF),build/flow_top/tile_views/sfu_tile.lef)
 
+# the tile needs no macro views, the top needs the tile's
 SCAN_SHIFT = SIMULATE="$(SIMULATE)" CELL_MODELS="$(CELL_MODELS)" SRAM_MODEL=$(SRAM_MODEL) \
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(SCAN_TILE_LEF))" bash scripts/scan_shift/run.sh
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" bash scripts/scan_shift/run.sh
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-fault reset-xcheck reset-xcheck-fault
 
@@ -32,6 +33,7 @@ SCAN_SHIFT = SIMULATE="$(SIMULATE)" CELL_MODELS="$(CELL_MODELS)" SRAM_MODEL=$(SR
 scan-shift-tile: $(LVT_CELLS)
 	TILE_NETLIST=$(SCAN_TILE_NETLIST) $(SCAN_SHIFT) sfu_tile $(SIM_CHECKS_DIR)/scan_tile
 
+scan-shift-top: MACRO_LEFS = $(abspath $(SCAN_TILE_LEF))
 scan-shift-top: $(LVT_CELLS)
 	TILE_NETLIST=$(SCAN_TILE_NETLIST) TOP_NETLIST=$(SCAN_TOP_NETLIST) $(SCAN_SHIFT) sfu_top $(SIM_CHECKS_DIR)/scan_top
 
