@@ -64,18 +64,22 @@ set_output_delay {*}$register_side -max 2500 $replies
 set_output_delay {*}$register_side -min 0 $replies
 
 # resets
-if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$core_side -max 2000 [get_ports rst_n]
-  set_input_delay {*}$core_side -min 0 [get_ports rst_n]
-  set_input_delay {*}$register_side -max 2000 [get_ports reg_rst_n]
-  set_input_delay {*}$register_side -min 0 [get_ports reg_rst_n]
-} else {
-  set_input_delay {*}$core_side 0 [get_ports rst_n]
-  set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
+# An asynchronous reset has no clock of its own. Its arrival counts from the
+# clock's source, not from the mean arrival at the registers, so that the
+# bounds below measure the wire and the gates alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
-  # Each reset is asserted at once through its synchronizer's clear pins and
-  # released on a synchronized edge, so its wire is only bounded, to one period
-  # of its clock, and no hold check applies.
+# Each reset is asserted at once through its synchronizer's clear pins and
+# released on a synchronized edge, so its wire is only bounded, to one period
+# of its clock, and no hold check applies. In shift mode test_mode passes the
+# pins straight through, and the tester holds them still during a shift.
+if {$sdc_mode eq "shift"} {
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 10000
+  set_false_path -hold -from [get_ports reg_rst_n]
+} else {
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] 938
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
@@ -108,7 +112,13 @@ if {$sdc_mode eq "func"} {
   # the chain ports carry nothing that a functional edge captures. Shift mode
   # times them at 10 ns.
   set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
+
+  # The chain outputs are tied low until the layout swaps in scan flops and
+  # stitches the chains, and carry the last flop of each chain from then on.
+  set chain_ends [llength [get_cells -quiet -hierarchical -filter {ref_name =~ SDF*} *]]
+  if {$chain_ends > 0} {
+    set_false_path -setup -to [get_ports scan_out*]
+  }
 }
 
 # clk and reg_clk crossing
