@@ -43,8 +43,11 @@ set core [$block getCoreArea]
 set tech [[ord::get_db] getTech]
 set top_routing [[$tech findLayer $top_layer] getRoutingLevel]
 
-# utilization, only for the tile: 58% at the final layout, which placement
-# reaches within 6 points before the clock tree and hold buffers
+# utilization
+# The tile is held to 58% at the final layout, which placement reaches within
+# 6 points before the clock tree and hold buffers. The top has rows only in
+# the band under the tiles, and its utilization is that of the band's rows,
+# which the specification does not bound.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -63,6 +66,18 @@ if {$design eq "sfu_tile"} {
   if {abs($utilization - 58.0) > 6.0} {
     fault [format "utilization %.1f%% is not within 6 points of 58%%" $utilization]
   }
+} else {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  if {$row_area <= 0} {
+    fault "the top has no rows"
+  } else {
+    puts [format "band utilization %.1f%% (%.0f um2 of cells in %.0f um2 of rows)" \
+      [expr {100.0 * $cell_area / $row_area}] $cell_area $row_area]
+  }
 }
 
 # keep-out: no cell outside the core
@@ -77,14 +92,16 @@ foreach inst [$block getInsts] {
 
 # pins: sides and layers
 set lane_x {}
+set control_x {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
       if {[$bterm getSigType] in {POWER GROUND}} {
-        if {$layer ne $top_layer && $design eq "sfu_tile"} {
-          fault "supply pin $name is on $layer, not $top_layer"
+        set supply_layer [dict get {sfu_tile M6 sfu_top M9} $design]
+        if {$layer ne $supply_layer} {
+          fault "supply pin $name is on $layer, not $supply_layer"
         }
         continue
       }
@@ -120,6 +137,12 @@ foreach bterm [$block getBTerms] {
         if {$wanted eq "south" && $layer ni {M5 M7}} {
           fault "pin $name is on $layer"
         }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[regexp {^(op|res)_data\[(\d+)\]$} $name -> kind bit]} {
+          dict lappend lane_x [expr {$bit / 32}] $x
+        } elseif {$wanted eq "south"} {
+          lappend control_x $x
+        }
       }
     }
   }
@@ -133,6 +156,11 @@ foreach lane [lsort -integer [dict keys $lane_x]] {
     fault "the pins of lane $lane are not east of lane [expr {$lane - 1}]"
   }
   set previous [tcl::mathfunc::max {*}$xs]
+}
+
+# mask, tag, opcode and handshakes east of every lane
+if {[llength $control_x] && $previous >= 0 && [tcl::mathfunc::min {*}$control_x] < $previous} {
+  fault "a mask, tag, opcode or handshake pin lies among the lanes"
 }
 
 # power grid layers
@@ -187,8 +215,21 @@ foreach tile $tiles {
   }
   set previous $tile
 }
+if {$design eq "sfu_top" && ([llength $tiles] != 8 || [llength $rams] != 8)} {
+  fault "the top holds [llength $tiles] tiles and [llength $rams] SRAMs, not 8 of each"
+}
 foreach ram $rams {
   set a [$ram getBBox]
+  set under 0
+  foreach tile $tiles {
+    set b [$tile getBBox]
+    if {[$a xMin] >= [$b xMin] && [$a xMax] <= [$b xMax] && [$a yMax] <= [$b yMin]} {
+      set under 1
+    }
+  }
+  if {!$under} {
+    fault "SRAM [$ram getName] does not lie under a tile"
+  }
   foreach tile $tiles {
     set b [$tile getBBox]
     set dx [expr {max(0, [$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
@@ -199,7 +240,22 @@ foreach ram $rams {
   }
 }
 
-# scan: every flop a scan flop, on one chain from a scan_in to a scan_out
+# keep-out of the top: no cell in the tile row or its channels
+if {$design eq "sfu_top" && [llength $tiles]} {
+  set row_floor [[[lindex $tiles 0] getBBox] yMin]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > $row_floor} {
+      fault "cell [$inst getName] lies in the tile row"
+    }
+  }
+}
+
+# scan
+# Every flop is a scan flop on one chain from a scan_in to its scan_out,
+# except the reset synchronizers' flops and the first stages of the two-flop
+# synchronizers, whose scan input is tied to their data input and so may share
+# a net with the chain. At the top, chain 2t+k passes through tile t's
+# chain k.
 proc readers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -208,8 +264,10 @@ proc readers {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $inst
+    set pin [[$iterm getMTerm] getName]
+    set exempt [regexp {reset_sync\.|_sync\.first_q} [$inst getName]]
+    if {([string match SDFH* $master] && $pin eq "SI" && !$exempt) || ($master eq "sfu_tile" && [string match scan_in* $pin])} {
+      lappend found $iterm
     } elseif {[regexp {^(BUF|INV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -240,51 +298,59 @@ proc reaches_port {net name} {
   return 0
 }
 
-set plain 0
 set scan_flops 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set exempt [regexp {reset_sync\.|_sync\.first_q} [$inst getName]]
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
-  } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && [$design eq "sfu_tile"]} {
+    incr kept $exempt
+  } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && !$exempt} {
     fault "flop [$inst getName] is a [$master getName], not a scan flop"
-    incr plain
   }
 }
 
 set chained 0
 set lengths {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-  if {$design ne "sfu_tile"} {
-    break
-  }
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
-  while {1} {
-    set next [expr {$net eq "NULL" ? {} : [readers $net]}]
+  set tiles_passed {}
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next [readers $net]
     if {[llength $next] != 1} {
       break
     }
-    incr length
-    set net [[[lindex $next 0] findITerm QN] getNet]
-    if {$length > $scan_flops} {
-      break
+    set iterm [lindex $next 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sfu_tile"} {
+      regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> tile_chain
+      lappend tiles_passed "[$inst getName] $tile_chain"
+      set net [[$inst findITerm "scan_out\[$tile_chain\]"] getNet]
+      continue
     }
+    incr length
+    set net [[$inst findITerm QN] getNet]
   }
   if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} {
     fault "chain $chain ends after $length flops without reaching scan_out\[$chain\]"
   }
+  if {$design eq "sfu_top" && $chain < 16 && $tiles_passed ne [list "u_tile_[expr {$chain / 2}] [expr {$chain % 2}]"]} {
+    fault "chain $chain passes through {$tiles_passed}, not tile [expr {$chain / 2}] chain [expr {$chain % 2}]"
+  }
   lappend lengths $length
   incr chained $length
 }
-if {$design eq "sfu_tile"} {
-  puts "scan: $scan_flops scan flops, chains of [join $lengths {, }]"
-  if {$chained != $scan_flops} {
-    fault "$chained of $scan_flops scan flops are on the chains"
-  }
-  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fault "the chains are not balanced: [join $lengths {, }]"
-  }
+puts "scan: $scan_flops scan flops, $kept kept off, chains of [join $lengths {, }]"
+if {$chained != $scan_flops - $kept} {
+  fault "$chained of [expr {$scan_flops - $kept}] scan flops are on the chains"
+}
+
+# The top's register-domain chain is the last and stands apart.
+set balanced [expr {$design eq "sfu_top" ? [lrange $lengths 0 end-1] : $lengths}]
+if {[llength $balanced] && [tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced] > 1} {
+  fault "the chains are not balanced: [join $balanced {, }]"
 }
 
 if {[llength $faults]} {

@@ -6,13 +6,18 @@ set faults {}
 # The kit's FF RVT library lacks some XOR and XNOR arcs of its SS twin, and
 # the timer warns about each such cell (STA-1122). Warnings that name a
 # library cell as LIBRARY/CELL are about the kit, not this design, so they do
-# not count.
+# not count. Nor does the note that a block's timing model sees scan_en held
+# by case analysis (STA-3793): the tile's views keep their scan arcs on
+# purpose, for shift mode at the top.
 set libraries [lmap library [get_libs *] { get_name $library }]
 proc design_warning {line libraries} {
   if {![regexp -nocase {warning} $line]} {
     return 0
   }
   if {[regexp {\[WARNING [A-Z]+-[0-9]+\]\s+([^/\s]+)/} $line -> prefix] && $prefix in $libraries} {
+    return 0
+  }
+  if {[regexp {STA-3793} $line]} {
     return 0
   }
   return 1

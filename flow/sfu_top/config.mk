@@ -39,17 +39,41 @@ export PDN_TCL = $(FLOW_TOP_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TOP_DIR)/../common/scan_swap.tcl
 
 # placement
-# The IN and OUT registers stand next to their pins, so ports get no buffer.
+# Every switching port meets a buffer and nothing else, as sign-off asks.
 export PLACE_DENSITY = 0.55
-export DONT_BUFFER_PORTS = 1
+export DONT_BUFFER_PORTS = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_TOP_DIR)/resize.tcl
 
+# clock tree
+# The trunk, the balanced branches and the taps are placed by hand before the
+# tree builder grows the trees under the taps. The SDC is read again after
+# the tree is built, so that port budgets count from the mean clock arrival,
+# and timing is repaired only then.
+export LAYER_PARASITICS_FILE = $(FLOW_TOP_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(FLOW_TOP_DIR)/clock_tree.tcl
+# The tree is built of LVT buffers alone, as is the tile's, so that its delay
+# tracks the tile's insertion delay from corner to corner. The weakest sizes
+# are left out because their delay swings with the load that later steps add.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finishing
+# The SRAM has no layout in the kit, and the tile has none until its own flow
+# has routed it.
+export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x128$(if $(TILE_GDS),,|sfu_tile)
 
 # run
 export NUM_CORES = 4

@@ -1,8 +1,8 @@
 # Chain 2t+k runs from scan_in through tile t's own chain k, whose input the
 # RTL already connects, and then through one of sixteen strips of the band's
-# core flops, cut west to east at equal counts, to scan_out. The strips of
-# chains 2t and 2t+1 lie under or near tile t. Chain 16 holds the register
-# domain.
+# core flops, cut west to east at counts that differ by one at most, to
+# scan_out. The strips of chains 2t and 2t+1 lie under or near tile t. Chain
+# 16 holds the register domain.
 source [file join [file dirname [info script]] slots.tcl]
 
 proc clock_port {flop} {
@@ -39,6 +39,59 @@ proc snake {flops rising} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# A port that switches meets a buffer and nothing else. Each new buffer stands
+# at its pin, and detailed placement legalizes it.
+proc port_buffer {block port inner} {
+  set bterm [$block findBTerm $port]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name "[string map {[ _ ] {}} $port]_buffer"
+  set buffer [odb::dbInst_create $block $master $name]
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block $port]
+    $bterm connect $outer
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  }
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The RTL ties scan_out low. The tie goes, with a port buffer on it.
+proc drop_tie {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      drop_tie $input
+    } elseif {[string match TIELO* $master]} {
+      odb::dbInst_destroy $inst
+    } else {
+      error "scan stitch: [$net getName] is driven by [$inst getName]"
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 proc link_chain {block first_net flops port} {
   set link $first_net
   foreach flop $flops {
@@ -50,20 +103,11 @@ proc link_chain {block first_net flops port} {
     set link [$output getNet]
   }
 
-  # The RTL ties scan_out low; the port leaves its tie for the last QN.
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
-  if {[llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      if {![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-        error "scan stitch: $port was driven by [[$iterm getInst] getName]"
-      }
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $old
-  }
-  $bterm connect $link
+  drop_tie $old
+  port_buffer $block $port $link
 }
 
 # synchronizer flops stay off the chains, their scan input tied to their data
@@ -87,11 +131,11 @@ set core_flops [lmap item [lsort -integer -index 0 $core_flops] { lindex $item 1
 
 # core chains
 set chains [expr {2 * $slot_count}]
-set per_chain [expr {int(ceil(double([llength $core_flops]) / $chains))}]
+set total [llength $core_flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set slot [expr {$chain / 2}]
   set k [expr {$chain % 2}]
-  set strip [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set strip [lrange $core_flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
   set tile_out [[$block findInst u_tile_$slot] findITerm "scan_out\[$k\]"]
   if {[$tile_out getNet] eq "NULL"} {
     $tile_out connect [odb::dbNet_create $block "u_tile_${slot}_scan_out_$k"]
@@ -101,10 +145,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # register-domain chain
-set scan_input [$block findBTerm "scan_in\[16\]"]
-if {[$scan_input getNet] eq "NULL"} {
-  $scan_input connect [odb::dbNet_create $block "scan_in\[16\]"]
-}
-set first [$scan_input getNet]
+set first [odb::dbNet_create $block scan_in_16_buffered]
+port_buffer $block "scan_in\[16\]" $first
 link_chain $block $first [snake $register_flops 1] "scan_out\[16\]"
 puts "scan stitch: chain 16 holds [llength $register_flops] flops, $kept synchronizer flops kept off"
+global_connect

@@ -65,7 +65,8 @@ set band_y1 $tile_y
 # branches of 4, 2 and 1 slot pitches to one tap per slot. Taps stand at one
 # offset in every slot and the branch points half a pitch from them, so both
 # offsets must clear the SRAM, its row halo and a keep-out. The offset is the
-# middle of the range that does. clock_branches ends with the root.
+# middle of the range that does. clock_branches ends with the root, and
+# clock_levels lists the nodes level by level from the root to the taps.
 set clock_y [expr {$band_y0 + floor(($band_y1 - $band_y0) / 2 / $row_height) * $row_height}]
 set clock_clearance 3.5
 set blocked_end [expr {$sram_offset + $sram_width + $clock_clearance}]
@@ -79,6 +80,7 @@ for {set slot 0} {$slot < $slot_count} {incr slot} {
   lappend clock_taps [expr {$tile_x0 + $slot * $slot_pitch + $tap_offset}]
 }
 set clock_branches {}
+set clock_levels [list $clock_taps]
 set level $clock_taps
 while {[llength $level] > 1} {
   set next {}
@@ -86,6 +88,7 @@ while {[llength $level] > 1} {
     lappend next [expr {($left + $right) / 2}]
   }
   lappend clock_branches {*}$next
+  set clock_levels [linsert $clock_levels 0 $next]
   set level $next
 }
 set clock_root [lindex $level 0]

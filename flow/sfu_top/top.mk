@@ -10,15 +10,24 @@ export TOP_NETLIST ?= $(abspath build/synth/sfu_top/sfu_top.v)
 export TOP_SDC ?= $(abspath constraints/sfu_top.sdc)
 
 # tile views
-# Until the tile's flow writes its final abstract, the top takes views made
-# from the tile's placed database.
-TILE_DB ?= $(abspath build/flow_tile)/results/asap7/sfu_tile/base/3_place.odb
+# The tile's own views, written from its routed layout, are taken once they
+# exist. Until then the top takes interim views made from the tile's placed
+# database, and the tile has no GDS.
+TILE_WORK_DIR = $(abspath build/flow_tile)
+TILE_FINAL_VIEWS = $(TILE_WORK_DIR)/views
+TILE_DB ?= $(TILE_WORK_DIR)/results/asap7/sfu_tile/base/3_place.odb
 TILE_SDC ?= $(abspath constraints/sfu_tile.sdc)
-TILE_VIEWS = $(TOP_WORK)/tile_views
+INTERIM_VIEWS = $(TOP_WORK)/tile_views
+ifneq ($(wildcard $(TILE_FINAL_VIEWS)/sfu_tile.lef),)
+TILE_VIEWS = $(TILE_FINAL_VIEWS)
+else
+TILE_VIEWS = $(INTERIM_VIEWS)
+endif
 export TILE_LEF ?= $(TILE_VIEWS)/sfu_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
 export TILE_FAST_LIB ?= $(TILE_VIEWS)/sfu_tile_fast.lib
 TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/sfu_tile_typical.lib
+export TILE_GDS ?= $(if $(filter $(TILE_FINAL_VIEWS),$(TILE_VIEWS)),$(wildcard $(TILE_WORK_DIR)/results/asap7/sfu_tile/base/6_final.gds))
 
 # flow
 FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -28,8 +37,8 @@ FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(FLOW_DONT_USE),DONT_USE_CELLS="$(FLOW_DONT_USE)") \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-# A new netlist or SDC drops the flow's first database, so that every stage
-# after it runs again.
+# A new netlist, SDC or tile view drops the flow's first database, so that
+# every stage after it runs again.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
@@ -40,19 +49,28 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	cp $< $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
-$(TILE_VIEWS)/sfu_tile.lef $(TILE_VIEWS)/sfu_tile_slow.lib $(TILE_VIEWS)/sfu_tile_typical.lib \
-		$(TILE_VIEWS)/sfu_tile_fast.lib &: \
-		$(TILE_DB) $(TILE_SDC) $(FLOW_TOP_DIR)/tile_views.tcl
-	mkdir -p $(TILE_VIEWS)
-	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_VIEWS)/sfu_tile_views.sdc
+$(TOP_WORK)/tile_views.used: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) FORCE
+	mkdir -p $(@D)
+	if [ "$$(cat $@ 2>/dev/null)" != "$(TILE_VIEWS)" ] || [ -n "$$(find $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) -newer $@)" ]; then \
+	  rm -f $(TOP_RESULTS)/1_synth.odb; echo "$(TILE_VIEWS)" > $@; \
+	fi
+
+.PHONY: FORCE
+FORCE:
+
+$(INTERIM_VIEWS)/sfu_tile.lef $(INTERIM_VIEWS)/sfu_tile_slow.lib $(INTERIM_VIEWS)/sfu_tile_typical.lib \
+		$(INTERIM_VIEWS)/sfu_tile_fast.lib &: \
+		$(wildcard $(TILE_DB)) $(TILE_SDC) $(FLOW_TOP_DIR)/tile_views.tcl
+	mkdir -p $(INTERIM_VIEWS)
+	sed '/set_driving_cell/d' $(TILE_SDC) > $(INTERIM_VIEWS)/sfu_tile_views.sdc
 	for corner in slow typical fast; do \
 	  $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
-	    VIEW_CORNER=$$corner TILE_DB=$(TILE_DB) TILE_VIEWS=$(TILE_VIEWS) \
-	    TILE_VIEW_SDC=$(TILE_VIEWS)/sfu_tile_views.sdc || exit 1; \
+	    VIEW_CORNER=$$corner TILE_DB=$(TILE_DB) TILE_VIEWS=$(INTERIM_VIEWS) \
+	    TILE_VIEW_SDC=$(INTERIM_VIEWS)/sfu_tile_views.sdc || exit 1; \
 	done
 
 TOP_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-	$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+	$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TOP_WORK)/tile_views.used
 
 # a DEF beside each stage's database
 TOP_DEFS = for stage in $(TOP_RESULTS)/$(1)*.odb; do \
@@ -60,7 +78,24 @@ TOP_DEFS = for stage in $(TOP_RESULTS)/$(1)*.odb; do \
 	    $(FLOW_HOME)/scripts/write_def.tcl > /dev/null || exit 1; \
 	done
 
-.PHONY: floorplan-top place-top
+# A stage's database goes when a script or setting of that stage is newer,
+# since the stock flow tracks only databases.
+TOP_STALE = for script in $(2); do \
+	  if [ $$script -nt $(TOP_RESULTS)/$(1).odb ]; then rm -f $(TOP_RESULTS)/$(1).odb; fi; \
+	done
+TOP_PLACE_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl scan_stitch.tcl)
+TOP_CTS_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
+	sram_clocks.tcl post_cts.tcl parasitics.tcl)
+
+# clock arrivals, SRAM clocks, hold buffers and slack of one stage
+TOP_CLOCK_REPORT = $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_clock.tcl \
+	RUN_LOG_NAME_STEM=$(1)_report_clock STAGE_DB=$(2).odb STAGE_SDC=$(2).sdc \
+	STAGE_PARASITICS=$(3) STAGE_SPEF=$(TOP_RESULTS)/6_final.spef STAGE_REPORT=$(1)_clock_top.rpt
+
+TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef) $(TILE_LEF)
+
+.PHONY: floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top
 
 floorplan-top: $(TOP_INPUTS)
 	@test -x "$(PNR_EXE)" || { echo "PNR_EXE names no place-and-route executable"; exit 1; }
@@ -69,6 +104,7 @@ floorplan-top: $(TOP_INPUTS)
 	cp $(TOP_RESULTS)/2_floorplan.def $(TOP_WORK)/floorplan.def
 
 place-top: floorplan-top
+	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
 	$(FLOW_TOP) place
 	$(call TOP_DEFS,3_)
 	cp $(TOP_RESULTS)/3_place.def $(TOP_WORK)/placed.def
@@ -76,7 +112,39 @@ place-top: floorplan-top
 	grep -h -E "Overflow:|Tightest area|^Total " $(TOP_LOGS)/3_report_place.log | tail -3 \
 	  >> $(TOP_REPORTS)/3_place_top.rpt
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_WORK)/placed.def IMAGE_FILE=$(TOP_WORK)/sfu_top_placed.png \
-	  PICTURE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef) $(TILE_LEF)" \
+	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
 	  openroad -no_init -exit $(FLOW_TOP_DIR)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 	$(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+
+# Each later stage starts from the database that the one before it saved, so
+# a change reruns only from the stage that it touches.
+cts-top: $(TOP_INPUTS)
+	$(call TOP_STALE,4_1_cts,$(TOP_CTS_SCRIPTS))
+	$(FLOW_TOP) cts
+	$(call TOP_DEFS,4_)
+	$(call TOP_CLOCK_REPORT,4,4_cts,placement)
+
+grt-top: $(TOP_INPUTS)
+	$(FLOW_TOP) grt
+	$(call TOP_DEFS,5_1_)
+	$(call TOP_CLOCK_REPORT,5_1,5_1_grt,global_routing)
+
+route-top: $(TOP_INPUTS)
+	$(FLOW_TOP) route
+	$(call TOP_DEFS,5_)
+
+finish-top: $(TOP_INPUTS)
+	$(call TOP_STALE,6_1_fill,$(FLOW_TOP_DIR)/final_report.tcl)
+	$(FLOW_TOP) finish
+	$(call TOP_DEFS,6_1_)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	$(call TOP_CLOCK_REPORT,6,6_final,spef)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_WORK)/final.def IMAGE_FILE=$(TOP_WORK)/sfu_top_routed.png \
+	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	  openroad -no_init -exit $(FLOW_TOP_DIR)/picture.tcl > $(TOP_WORK)/picture_routed.log 2>&1
+
+# the placed top held to the floorplan and scan targets
+check-floorplan-top: $(TOP_WORK)/placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sfu_top DEF_FILE=$(TOP_WORK)/placed.def FLOW_CONFIG=$(FLOW_TOP_DIR)/config.mk \
+	  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_LEF)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
