@@ -30,7 +30,7 @@ model-accuracy:
 bench: bench-top bench-tile
 
 bench-top:
-	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfu_top.bench
+	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/sfu_top.bench
 
 bench-tile:
 	signoff run signoff/sfu_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfu_tile.bench

@@ -365,3 +365,12 @@ The design has one supply, VDD and VSS. Each table SRAM is counted at 4 mW. The
 rest comes from the testbench's sustained workload run on the final netlist.
 Of the 2.5% static drop allowed on each rail, the tile is given 0.7% and the top
 1.8%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 24609d0 ("Keep the core's command acknowledge
+through a core reset"). Both levels were laid out from it and run through the
+sign-off command. A later change of ``rtl/`` needs a reason from a run
+report, a review finding or a failing test, recorded in ``runs/`` or
+``doc/design_review.rst``.

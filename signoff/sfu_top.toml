@@ -71,6 +71,12 @@ reason = "the read-back word is held while the acknowledge is high, and the regi
 # resets
 [[crossing]]
 scheme = "reset"
+from = ["u_reg_reset_sync.clear_q[1]"]
+modes = ["func"]
+reason = "the register reset's asynchronously asserted output drops the command request at the input of u_reg_if.u_request_sync as soon as reg_rst_n falls"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted at once and released through its domain's reset synchronizer"
