@@ -72,11 +72,12 @@ $(INTERIM_VIEWS)/sfu_tile.lef $(INTERIM_VIEWS)/sfu_tile_slow.lib $(INTERIM_VIEWS
 TOP_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 	$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TOP_WORK)/tile_views.used
 
-# a DEF beside each stage's database
+# a DEF beside each stage's database that has none newer
 TOP_DEFS = for stage in $(TOP_RESULTS)/$(1)*.odb; do \
-	  ODB_FILE=$$stage DEF_FILE=$${stage%.odb}.def $(PNR_EXE) -exit -no_init \
+	  [ $${stage%.odb}.def -nt $$stage ] || ODB_FILE=$$stage DEF_FILE=$${stage%.odb}.def $(PNR_EXE) -exit -no_init \
 	    $(FLOW_HOME)/scripts/write_def.tcl > /dev/null || exit 1; \
-	done
+	done; \
+	cp $(TOP_RESULTS)/3_place.def $(TOP_WORK)/placed.def
 
 # A stage's database goes when a script or setting of that stage is newer,
 # since the stock flow tracks only databases.
@@ -100,14 +101,16 @@ TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2
 floorplan-top: $(TOP_INPUTS)
 	@test -x "$(PNR_EXE)" || { echo "PNR_EXE names no place-and-route executable"; exit 1; }
 	$(FLOW_TOP) floorplan
-	$(call TOP_DEFS,2_)
+	for stage in $(TOP_RESULTS)/2_*.odb; do \
+	  ODB_FILE=$$stage DEF_FILE=$${stage%.odb}.def $(PNR_EXE) -exit -no_init \
+	    $(FLOW_HOME)/scripts/write_def.tcl > /dev/null || exit 1; \
+	done
 	cp $(TOP_RESULTS)/2_floorplan.def $(TOP_WORK)/floorplan.def
 
 place-top: floorplan-top
 	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
 	$(FLOW_TOP) place
 	$(call TOP_DEFS,3_)
-	cp $(TOP_RESULTS)/3_place.def $(TOP_WORK)/placed.def
 	$(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	grep -h -E "Overflow:|Tightest area|^Total " $(TOP_LOGS)/3_report_place.log | tail -3 \
 	  >> $(TOP_REPORTS)/3_place_top.rpt
@@ -117,23 +120,25 @@ place-top: floorplan-top
 	$(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
 
 # Each later stage starts from the database that the one before it saved, so
-# a change reruns only from the stage that it touches.
+# a change reruns only from the stage that it touches. The clock-tree stage
+# builds a missing placement itself, without place-top's checks.
 cts-top: $(TOP_INPUTS)
+	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
 	$(call TOP_STALE,4_1_cts,$(TOP_CTS_SCRIPTS))
 	$(FLOW_TOP) cts
-	$(call TOP_DEFS,4_)
+	$(call TOP_DEFS,[34]_)
 	$(call TOP_CLOCK_REPORT,4,4_cts,placement)
 
-grt-top: $(TOP_INPUTS)
+grt-top: cts-top
 	$(FLOW_TOP) grt
 	$(call TOP_DEFS,5_1_)
 	$(call TOP_CLOCK_REPORT,5_1,5_1_grt,global_routing)
 
-route-top: $(TOP_INPUTS)
+route-top: grt-top
 	$(FLOW_TOP) route
 	$(call TOP_DEFS,5_)
 
-finish-top: $(TOP_INPUTS)
+finish-top: route-top
 	$(call TOP_STALE,6_1_fill,$(FLOW_TOP_DIR)/final_report.tcl)
 	$(FLOW_TOP) finish
 	$(call TOP_DEFS,6_1_)
