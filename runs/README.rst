@@ -14,7 +14,14 @@ tile, 2 lanes, 22:47     synthesis     -87.3    --        --       --        -- 
 tile placement 22:47     detail place  +16.5    0         -7.4     0.099 gp  --    2,639 cells  ``tile_placement.rst``
 top placement, stand-in  global place  -210.9   -1,464    --       --        --    --           ``top_placement.rst``
 top placement 22:47      detail place  -10.7    -39.9     -9.5     0 (trial) --    4,640 cells  ``top_placement.rst``
+tile route 23:25         GDS           +31.6    0         +7.4     0         0     2,801 cells  ``tile_signoff.rst``
+tile sign-off 02:42      sign-off      +40.3    --        +6.9     --        0     2,770.6 c.   ``tile_signoff.rst``
+top route 02:00          GDS           -46.8    -690      +5.5     0         0     59,769 die   ``top_signoff.rst``
+top sign-off 02:04       sign-off      -45.2    -553      met      --        see   59,769 die   ``top_signoff.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
-Hold before the clock tree is on ideal clocks. The tile's overflow is global
-placement's density overflow. The top's is that of a trial global route.
+Hold before the clock tree is on ideal clocks. The tile's placement overflow
+is global placement's density overflow, the top's that of a trial global
+route. Area is cell area where it says cells, and the die's area, tiles and
+SRAMs included, where it says die. The sign-off figures of each level are also
+in ``signoff.csv``, which ``signoff run --record`` writes.
