@@ -15,9 +15,9 @@ tile placement 22:47     detail place  +16.5    0         -7.4     0.099 gp  -- 
 top placement, stand-in  global place  -210.9   -1,464    --       --        --    --           ``top_placement.rst``
 top placement 22:47      detail place  -10.7    -39.9     -9.5     0 (trial) --    4,640 cells  ``top_placement.rst``
 tile route 23:25         GDS           +31.6    0         +7.4     0         0     2,801 cells  ``tile_signoff.rst``
-tile sign-off 02:42      sign-off      +40.3    --        +6.9     --        0     2,770.6 c.   ``tile_signoff.rst``
+tile sign-off 02:42      sign-off      +40.3    --        +6.9     --        0     2,771 cells  ``tile_signoff.rst``
 top route 02:00          GDS           -46.8    -690      +5.5     0         0     59,769 die   ``top_signoff.rst``
-top sign-off 02:04       sign-off      -45.2    -553      met      --        see   59,769 die   ``top_signoff.rst``
+top sign-off 02:04       sign-off      -45.2    -553      met      --        --    59,769 die   ``top_signoff.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 Hold before the clock tree is on ideal clocks. The tile's placement overflow

@@ -5,7 +5,12 @@ The top was synthesized from the frozen RTL and taken through floorplan,
 placement, clock tree, routing, fill and GDS (``make place-top cts-top
 grt-top route-top finish-top``, 4 threads, about 6 minutes from floorplan to
 GDS), on the tile's routed views. ``signoff run signoff/sfu_top.toml --record``
-then ran whole, after the tile's own whole run had ended in SIGNOFF PASS.
+then ran whole, beside the tile's own whole run, which ended in SIGNOFF PASS.
+When this record was written the top's run had passed or failed every check
+but ``drc``, ``mutants``, ``levels``, ``goals`` and ``record``, which were
+still running. The earlier whole run of the top, on the layout from before the
+reset fixes, passed ``drc`` (no marker beyond a stock block's) and
+``mutants``, and drew 65.2 mW and 0.47% of static drop.
 
 Clock tree
 ----------
@@ -54,6 +59,9 @@ Sign-off
   PASS  equiv        6 of 6 items passed
   PASS  rtl          6 of 6 items passed
   PASS  routing      6 of 6 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
   FAIL  crossings    8 of 10 items passed
   FAIL  slack        41 of 42 items passed
         fail setup/func/SS: -0.045181 ns (at least 0), op_valid to
