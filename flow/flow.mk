@@ -4,6 +4,8 @@ SYNTH_DIR = build/synth
 TILE_WORK = build/flow_tile
 TILE_RESULTS = $(abspath $(TILE_WORK))/results/asap7/sfu_tile/base
 RTL = $(wildcard rtl/*.sv)
+# the tile's own files, as the first list of its design file names them
+TILE_RTL = $(shell awk '/"files"/ {on = 1} on && /]/ {exit} on' designs/sfu_tile.json | sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p')
 
 # The platform's list, and DFFHQx4 and DFFLQx4, which have no scan twins.
 # It goes on the command line because the platform sets it.
@@ -23,7 +25,7 @@ FLOW_TILE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 synth-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 synth-top: $(SYNTH_DIR)/sfu_top/sfu_top.v
 
-$(SYNTH_DIR)/sfu_tile/sfu_tile.v: $(RTL) constraints/sfu_tile.sdc tools/synth.tcl
+$(SYNTH_DIR)/sfu_tile/sfu_tile.v: $(TILE_RTL) designs/sfu_tile.json constraints/sfu_tile.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,sfu_tile,$(SYNTH_DIR)/sfu_tile) > $(SYNTH_DIR)/sfu_tile.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_tile.log; exit 1)
 

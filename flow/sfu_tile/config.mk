@@ -35,7 +35,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_place.tcl
 export PRE_CTS_TCL = $(PROJECT_HOME)/flow/sfu_tile/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_cts.tcl
-export SETUP_SLACK_MARGIN = 10
+# Repair leaves every stage 90 ps in hand at the tree, so that the heavy
+# stages (T2 to T5, T7) come within 90 ps of the light ones (T6, T8) on the
+# routed tile. With 10 ps, T5 was left 92.4 ps slower than T8; with 50 ps,
+# T4 was 144.7 ps slower than T6. The cost was 3% of cell area.
+export SETUP_SLACK_MARGIN = 90
 # Hold inside a tile reads a few ps worse in flat timing than in the tile
 # alone, so the tile keeps 10 ps in hand at both corners.
 export HOLD_SLACK_MARGIN = 10
