@@ -4,6 +4,7 @@
     "rtl/sfu_pkg.sv",
     "rtl/sfu_clock_gate.sv",
     "rtl/sfu_sync.sv",
+    "rtl/sfu_reset_select.sv",
     "rtl/sfu_reset_sync.sv",
     "rtl/sfu_mul_compress.sv",
     "rtl/sfu_mul_layer.sv",

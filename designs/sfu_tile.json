@@ -31,6 +31,7 @@
     "files": [
       "rtl/sfu_pkg.sv",
       "rtl/sfu_sync.sv",
+      "rtl/sfu_reset_select.sv",
       "rtl/sfu_reset_sync.sv",
       "rtl/sfu_feeder_decode.sv",
       "rtl/sfu_feeder.sv",

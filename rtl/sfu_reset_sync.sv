@@ -23,7 +23,18 @@ module sfu_reset_sync (
     release_q <= {release_q[0], clear_q[1]};
 
   // test patterns drive the reset pin directly
-  assign hold_n = test_mode ? reset_pin_n : clear_q[1];
-  assign reset_n = test_mode ? reset_pin_n : release_q[1];
+  sfu_reset_select u_hold_select (
+    .test_mode(test_mode),
+    .pin_n(reset_pin_n),
+    .synchronized_n(clear_q[1]),
+    .reset_n(hold_n)
+  );
+
+  sfu_reset_select u_reset_select (
+    .test_mode(test_mode),
+    .pin_n(reset_pin_n),
+    .synchronized_n(release_q[1]),
+    .reset_n(reset_n)
+  );
 
 endmodule

@@ -60,7 +60,8 @@ scan-shift-fault: $(LVT_CELLS)
 
 # four-state reset of the RTL and the synthesized netlist
 RESET_RTL = rtl/sfu_pkg.sv $(filter-out rtl/sfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RESET_RTL_MODELS = $(SRAM_MODEL) tests/models/ICGx1_ASAP7_75t_R.sv
+RESET_RTL_MODELS = $(SRAM_MODEL) tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AO22x1_ASAP7_75t_R.sv \
+	tests/models/INVx1_ASAP7_75t_R.sv
 RESET_NETLISTS ?= build/synth/sfu_top/sfu_top.v build/synth/sfu_tile/sfu_tile.v
 
 RESET_XCHECK = SIMULATE="$(SIMULATE)" CELL_MODELS="$(CELL_MODELS)" SRAM_MODEL=$(SRAM_MODEL) \

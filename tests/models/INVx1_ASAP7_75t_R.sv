@@ -1,0 +1,9 @@
+// simulation model of the kit's inverter for the project's own runs of the RTL
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
