@@ -5,7 +5,6 @@ module sfu_feeder
   input  logic reset_n,
   input  logic scan_en,
 
-  input  logic op_valid,
   input  logic [3:0] op_code,
   input  logic [127:0] op_data,
   input  logic slot_ready,
@@ -28,7 +27,11 @@ module sfu_feeder
   output logic [127:0] tile_data
 );
 
-  // IN register, loaded only at acceptance
+  // IN register, loaded in every cycle in which the issue logic could accept
+  // a warp, so that its clock gate waits for no more than the ready copy of
+  // this slot. op_valid would reach the gate's enable from the far end of the
+  // die. A word loaded without a warp is never read: the lane and
+  // interpolation registers take it only in the cycles after an acceptance.
   logic in_clk;
   logic [127:0] in_data_q;
   logic in_reciprocal_q;
@@ -41,7 +44,7 @@ module sfu_feeder
 
   sfu_clock_gate u_in_gate (
     .clk(clk),
-    .enable(op_valid & slot_ready),
+    .enable(slot_ready),
     .test_enable(scan_en),
     .gated_clk(in_clk)
   );
