@@ -76,11 +76,33 @@ module sfu_reg_if_core
   end
 
   // read-back word, stable while the acknowledge is high
+  // The SRAMs stand across the whole die. The select is decoded into one
+  // register for each slot and quarter, so that the read takes only the
+  // SRAMs' data across the die, and not the select as well. The decoded
+  // copies are loaded in every cycle: the select is taken at the start of the
+  // command, and the read follows at least three edges later.
+  logic [7:0][3:0] slot_select_q;
+  logic [31:0] selected_word;
   logic [31:0] read_word_q;
 
   always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int quarter = 0; quarter < 4; quarter++)
+        slot_select_q[slot][quarter] <= command_select_q == {2'(quarter), 3'(slot)};
+    end
+  end
+
+  always_comb begin
+    selected_word = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int quarter = 0; quarter < 4; quarter++)
+        selected_word = selected_word | ({32{slot_select_q[slot][quarter]}} & ram_read_data[slot][32*quarter +: 32]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reading_q)
-      read_word_q <= ram_read_data[command_select_q[2:0]][32*command_select_q[4:3] +: 32];
+      read_word_q <= selected_word;
   end
 
   assign acknowledge = acknowledge_q;
