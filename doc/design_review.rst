@@ -67,12 +67,16 @@ Serious
        against 30 ps allowed at port registers.
      - ``clk`` runs unloaded to the band's centre and a balanced tree reaches
        one tap per slot.
-     - Clock-tree run of the top (not yet run)
+     - Arrival spread of the IN and OUT registers in the top's routed layout
+       and the ``clocks`` item of its sign-off (``runs/top_signoff.rst``)
    * - R7
      - A stage budget of 830 ps left too little for the scan flop and the
        derate.
      - 740 ps of logic per stage, eight tile stages, L = 14 at the ports.
-     - Placed timing of the tile, worst path per stage
+       On the routed tile the heavy stages are repaired with 90 ps in hand,
+       which brings them within 90 ps of the light T6 and T8.
+     - ``make own-stage-balance`` on the routed tile
+       (``runs/tile_signoff.rst``)
        (``runs/tile_placement.rst``)
    * - R8
      - The locked cell counts are twice the estimates, so the size bar sits
@@ -149,19 +153,24 @@ Minor
      - Constraints (``constraints/``)
    * - m2
      - The path from ``op_valid`` to the IN clock gates had no budget.
-     - About 300 ps of the 535 ps, with a per-slot copy of the ready register.
-     - Placed timing of the top, ``op_valid`` to the westmost IN gate
-       (``runs/top_placement.rst``)
+     - The first sign-off of the top missed it by 45.2 ps, since the gates'
+       clocks arrive ahead of their registers. The IN gates now open on the
+       slot's copy of the ready register alone, and ``op_valid`` reaches only
+       the issue logic at the east end.
+     - Setup at SS in the top's sign-off (``runs/top_signoff.rst``),
+       ``test=workload`` and ``test=classes`` (warps after random ``op_valid`` gaps)
    * - m3
      - Clock gates closed during reset kept gated valid flops from seeing it.
      - Valid and control flops are never gated, and gated data registers
        carry no reset.
-     - Random-start gate-level runs and the four-state reset simulation (not
-       yet run), one ``res_valid`` per acceptance in every bench run
+     - Random-start gate-level runs (``gatesim`` of both sign-offs),
+       ``make reset-xcheck``, one ``res_valid`` per acceptance in every bench
+       run
    * - m4
      - The SRAM's 50 ps input hold at FF would need about 5,500 hold buffers.
      - The SRAM clock is taken about 40 ps early.
-     - FF hold on SRAM pins after clock-tree synthesis (not yet run)
+     - FF hold on SRAM pins in the top's routed layout and sign-off
+       (``runs/top_signoff.rst``)
    * - m5
      - The top's own registers come to about 8,000, above the 14,000-cell
        estimate's share.
@@ -177,4 +186,5 @@ Minor
      - ``coef_`` pins on M3 above the SRAM could not be reached.
      - ``coef_`` pins on M5 beside the SRAM's pin edge, 2 um between SRAM and
        tile.
-     - Pin access in the top's detailed route (not yet run)
+     - The top's detailed route and the ``routing`` and ``drc`` items of its
+       sign-off (``runs/top_signoff.rst``)

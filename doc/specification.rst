@@ -240,7 +240,9 @@ A table write or read-back takes one SRAM cycle, the one after an edge at which
 the issue logic withholds ``op_ready`` for it. That edge is the first at which
 ``op_ready`` could otherwise be high once the command is pending, so a warp
 accepted before the command reads the old word and every later warp reads the
-new one.
+new one. The read-back register takes the selected word in the cycle after
+the read. Its select is decoded beforehand into one register for each slot and
+quarter, so that only the SRAMs' data crosses the die in that cycle.
 
 Interpolation lanes
 -------------------
@@ -350,10 +352,19 @@ t's chain k and then slot t's band registers). Chain 16 holds the register
 domain. In ``shift`` both clocks run at 10 ns and ``scan_en`` and
 ``test_mode`` are 1. ``test_mode`` makes each reset synchronizer pass its
 reset pin straight through, so that test patterns control the resets. In
-``func`` both are 0.
+``func`` both are 0. The selection between pin and synchronizer is built from
+kit cells (an inverter and an AND-OR gate, ``sfu_reset_select``), so that
+synthesis cannot fold it into a gate whose consensus term leaves a path from
+the pin while ``test_mode`` is 0: in ``func`` the pin reaches only the
+synchronizer's async-clear flops.
 
 Data registers of each pipeline stage are clocked through ``sfu_clock_gate``,
-enabled by the stage's valid bit, with ``scan_en`` as test enable. Valid bits,
+enabled by the stage's valid bit, with ``scan_en`` as test enable. The
+exception is each slot's IN register, whose gate opens in every cycle in which
+a warp could be accepted (the slot's copy of the ready register), so that
+``op_valid`` need not cross the die to reach it. A word loaded there without a
+warp is never read, since the lane and interpolation registers take IN only
+in the cycles after an acceptance. Valid bits,
 counters and every other control register are never behind a gate, and gated
 registers carry no reset, because a gate that is closed during reset would keep
 them from seeing it.
@@ -374,3 +385,17 @@ through a core reset"). Both levels were laid out from it and run through the
 sign-off command. A later change of ``rtl/`` needs a reason from a run
 report, a review finding or a failing test, recorded in ``runs/`` or
 ``doc/design_review.rst``.
+
+Changes after the freeze, each with the report that called for it (records in
+``runs/rtl_changes.rst``):
+
+================================ ============================================
+change                           report
+================================ ============================================
+IN gates open on the slot's      sign-off of the top, setup at SS: -45.2 ps
+ready copy alone                 from ``op_valid`` to ``u_feeder_0``'s IN gate
+reset selection of kit cells     sign-off of the top, crossings: ``rst_n``
+(``sfu_reset_select``)           reached the synchronous resets and the tiles
+read-back select decoded into    sign-off of the top, setup at SS: -45.0 ps on
+a register for each slot         the read-back select to ``read_word_q``
+================================ ============================================
