@@ -375,7 +375,10 @@ Power
 The design has one supply, VDD and VSS. Each table SRAM is counted at 4 mW. The
 rest comes from the testbench's sustained workload run on the final netlist.
 Of the 2.5% static drop allowed on each rail, the tile is given 0.7% and the top
-1.8%.
+1.8%. The tile's drop is taken from its M6 pins. The top's is taken from feed
+points that stand for the SM grid's bumps, one per rail every 50 um on the M9
+straps in rows 50 um apart, the two rails offset by 25 um
+(``signoff/sfu_top.sources.toml``, written by ``make feed-points``).
 
 RTL freeze
 ----------

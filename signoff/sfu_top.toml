@@ -1,4 +1,4 @@
-include = "signoff/sfu_top.limits.toml"
+include = ["signoff/sfu_top.limits.toml", "signoff/sfu_top.sources.toml"]
 design = "design.json"
 
 [vars]
