@@ -1673,6 +1673,7 @@ module sfu_tb;
   // directed cases
   task automatic test_directed();
     logic [31:0] value;
+    int accepted_before;
 
     load_warps(FILE_IPA);
     load_warps(FILE_SFU);
@@ -1757,14 +1758,27 @@ module sfu_tb;
     reg_reset_now();
     check_defaults();
     read_table_word(255, 7);
+
+    // warps in test mode, where op_ready and res_valid follow the core's
+    // reset pin without its synchronizer
+    enable_core();
+    plan_clear();
+    set_traffic(0, 1, 0);
+    plan_add_file(FILE_SPECIAL, SEGMENT_NONE);
+    wait_plan_done();
+    drain();
+    core_reset_now();
+    reg_reset_now();
+    check_defaults();
     test_mode = 1'b0;
 
     // warps waiting for enable
+    accepted_before = warps_accepted;
     plan_clear();
     set_traffic(0, 1, 0);
     plan_add_file(FILE_SPECIAL, SEGMENT_NONE);
     clk_cycles(20);
-    if (warps_accepted != 0)
+    if (warps_accepted != accepted_before)
       fail("a warp was accepted before the enable bit was set");
     enable_core();
     reg_check(REG_STATUS);
