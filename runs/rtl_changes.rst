@@ -1,0 +1,60 @@
+RTL changes after the freeze
+============================
+
+The first whole sign-off of the top (layout of 02:00, frozen RTL at 24609d0)
+failed two checks, and flat timing of the top with the tiles' netlists failed
+on a third path. Each cause was in the RTL, and each was changed there.
+
+Functional setup at SS, ``op_valid`` to the IN gates
+----------------------------------------------------
+
+::
+
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/SS: -0.045181 ns (at least 0), op_valid to
+        u_feeder_0.u_in_gate.u_icg/ENA; 23 of 19849 endpoints miss
+
+``op_valid`` enters at the east end and reached the enable of every slot's
+IN clock gate, the westmost 420 um away. The gates' clocks arrive ahead of
+their registers, so the enable had less than the planned 300 ps (m2). Each
+IN gate now opens on its slot's copy of the ready register alone. A word
+loaded there in a ready cycle without a warp is never read, because the lane
+and interpolation registers take IN only in the cycles after an acceptance.
+``op_valid`` now reaches only the issue logic at the east end.
+
+Read-back select across the die
+-------------------------------
+
+The same run missed setup by 45.0 ps on ``command_select_q`` to
+``read_word_q``, and flat timing by 46.8 ps: the select travelled from the
+core side to the 32-to-1 read multiplexer spread over the eight SRAMs, and
+the data then travelled back. The select is now decoded into one register for
+each slot and quarter, loaded every cycle. The select is taken at the start
+of a command, at least three edges before its read, so the copies are
+settled by then, and only the SRAMs' data crosses the die in the read cycle.
+A first version added a register stage for each slot instead, and the bench
+failed it: the read-back acknowledge then rose 18.0 ns after the request was
+sampled, against the 16.1 ns that the interface allows at a 1.2 ns register
+clock (``test=resets``, seed 9).
+
+Reset crossing of ``rst_n``
+---------------------------
+
+::
+
+  FAIL  crossings    8 of 10 items passed
+        fail reset/rst_n: rst_n reaches u_tile_0.rst_n, which is no flip-flop,
+        ... and 152 more
+
+Synthesis had mapped each reset synchronizer's test-mode selection into an
+OA222 whose consensus term keeps a path from the reset pin with ``test_mode``
+at 0. The selection is now an inverter and an AO22 from the kit, instantiated
+in ``sfu_reset_select``, so that with ``test_mode`` at 0 the pin reaches only
+the synchronizer's clear. Synthesis now warns that a change of ``test_mode``
+reaches the tiles' reset pins along two paths of opposite sense. The tiles
+sample that pin on the clock, and ``test_mode`` is static within a mode, so
+the warning is left standing.
+
+A mutant of the new cells survived the bench (``test_mode`` held at 0 on the
+core's hold select), because no warp ran in test mode. The directed run now
+runs a plan of warps with ``test_mode`` at 1.
