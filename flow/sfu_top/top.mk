@@ -96,7 +96,7 @@ TOP_CLOCK_REPORT = $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_clock.tcl \
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef) $(TILE_LEF)
 
-.PHONY: floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top views-top
 
 floorplan-top: $(TOP_INPUTS)
 	@test -x "$(PNR_EXE)" || { echo "PNR_EXE names no place-and-route executable"; exit 1; }
@@ -147,6 +147,20 @@ finish-top: route-top
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_WORK)/final.def IMAGE_FILE=$(TOP_WORK)/sfu_top_routed.png \
 	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
 	  openroad -no_init -exit $(FLOW_TOP_DIR)/picture.tcl > $(TOP_WORK)/picture_routed.log 2>&1
+
+# hand-off views of the routed top, one corner a session
+TOP_VIEW_DIR = $(TOP_WORK)/views
+
+views-top: $(TOP_VIEW_DIR)/sfu_top.lef
+
+$(TOP_VIEW_DIR)/sfu_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(FLOW_TOP_DIR)/views.tcl
+	mkdir -p $(TOP_VIEW_DIR)
+	sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP_VIEW_DIR)/sfu_top_views.sdc
+	for corner in slow typical fast; do \
+	  $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner TOP_VIEW_DIR=$(TOP_VIEW_DIR) TOP_VIEW_SDC=$(TOP_VIEW_DIR)/sfu_top_views.sdc \
+	    TILE_TYPICAL_LIB=$(TILE_TYPICAL_LIB) || exit 1; \
+	done
 
 # the placed top held to the floorplan and scan targets
 check-floorplan-top: $(TOP_WORK)/placed.def
