@@ -64,10 +64,10 @@ signoff-top: finish-top
 	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sfu_top
 
 SIGNOFF_STEPS = signoff-tile signoff-top scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
-	check-floorplan-tile check-floorplan-top own-checks
+	check-floorplan-tile check-floorplan-top own-checks own-checks-fault
 
 signoff:
-	$(MAKE) final-tile views-tile finish-top
+	$(MAKE) final-tile views-tile finish-top views-top
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \

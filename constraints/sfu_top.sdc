@@ -87,7 +87,10 @@ if {$sdc_mode eq "shift"} {
 
   # The synchronizers' cleared outputs gate op_ready, res_valid and reg_ack at
   # the pins from the moment a reset falls. The bound includes the output
-  # delay, so each gate closes before the receiver's next edge.
+  # delay, so each gate closes before the receiver's next edge. The path runs
+  # through the clear arcs of the synchronizers' flops, which the timer
+  # searches only when this variable is set.
+  set ::sta_preset_clear_arcs_enabled 1
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {op_ready res_valid}] 938
   set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] 5000
 }

@@ -65,6 +65,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

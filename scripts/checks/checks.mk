@@ -64,10 +64,10 @@ CHECK_RUN = mkdir -p $(CHECK_DIR); \
 	exit $$status
 
 OWN_CHECKS = own-stage-balance own-control-fanout-tile own-control-fanout-top own-slvt-share-tile own-slvt-share-top \
-	own-flat-timing-setup own-flat-timing-hold own-flat-timing-hold-shift \
+	own-flat-timing-setup own-flat-timing-hold own-flat-timing-hold-shift own-reset-gate \
 	own-clock-slew-tile-func own-clock-slew-tile-shift own-clock-slew-top-func own-clock-slew-top-shift
 
-.PHONY: own-checks own-control-fanout own-slvt-share own-flat-timing own-clock-slew $(OWN_CHECKS)
+.PHONY: own-checks own-checks-fault own-control-fanout own-slvt-share own-flat-timing own-clock-slew $(OWN_CHECKS)
 
 # every check runs, and the summary names those that failed
 own-checks:
@@ -133,9 +133,46 @@ own-flat-timing-hold-shift: $(FLAT_INPUTS)
 	@$(call CHECK_RUN,flat_timing_hold_shift,env $(FLAT_CHECK_ENV) TIMING_CORNER=fast SIGNOFF_MODE=shift \
 	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
 
+# the reset gates at the pins, op_ready, res_valid and reg_ack, against those
+# ports' budgets from the moment each reset falls
+own-reset-gate: $(CHECK_TOP_SPEF)
+	@$(call CHECK_RUN,reset_gate,env $(TOP_CHECK_ENV) RESET_GATE_SLACK_PS=$(RESET_GATE_SLACK_PS) \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/reset_gate.tcl)
+
 # clock-path slew, where the SDC limits it
 own-clock-slew-tile-func own-clock-slew-tile-shift: own-clock-slew-tile-%: $(CHECK_TILE_SPEF)
 	@$(call CHECK_RUN,clock_slew_tile_$*,env $(TILE_CHECK_ENV) SIGNOFF_MODE=$* $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/clock_slew.tcl)
 
 own-clock-slew-top-func own-clock-slew-top-shift: own-clock-slew-top-%: $(CHECK_TOP_SPEF)
 	@$(call CHECK_RUN,clock_slew_top_$*,env $(TOP_CHECK_ENV) SIGNOFF_MODE=$* $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/clock_slew.tcl)
+
+# Each check has to fail once on a bad input or a tightened limit: a stage
+# spread of 10 ps, a fanout limit of 4, a tile whose LVT cells are all SLVT,
+# a flat slack floor of 100 ps, a reset-gate floor of 2 ns, a clock-path slew
+# limit of 10 ps, and a tile layout cut off halfway. This target passes only
+# when every one of them fails.
+FAULT_DIR = build/own_checks_fault
+FAULT_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_DIR=$(FAULT_DIR) \
+	CHECK_TILE_DEF=$(CHECK_TILE_DEF) CHECK_TOP_DEF=$(CHECK_TOP_DEF)
+
+own-checks-fault: $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/inputs
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_TILE_DEF) > $(FAULT_DIR)/inputs/sfu_tile_slvt.def
+	head -c 3000000 $(CHECK_TILE_DEF) > $(FAULT_DIR)/inputs/sfu_tile_cut.def
+	{ cat $(CHECK_TILE_SDC); echo 'set_max_transition -clock_path 10 [get_clocks clk]'; } > $(FAULT_DIR)/inputs/sfu_tile_slew.sdc
+	@failed=""; \
+	for fault in "own-stage-balance STAGE_SPREAD_PS=10" "own-control-fanout-top FANOUT_LIMIT=4" \
+	    "own-slvt-share-tile CHECK_TILE_DEF=$(FAULT_DIR)/inputs/sfu_tile_slvt.def" \
+	    "own-flat-timing-setup FLAT_SLACK_PS=100" "own-reset-gate RESET_GATE_SLACK_PS=2000" \
+	    "own-clock-slew-tile-func CHECK_TILE_SDC=$(FAULT_DIR)/inputs/sfu_tile_slew.sdc" \
+	    "own-stage-balance CHECK_TILE_DEF=$(FAULT_DIR)/inputs/sfu_tile_cut.def"; do \
+	  echo "== $$fault"; \
+	  if $(FAULT_RUN) $$fault > $(FAULT_DIR)/run.log 2>&1; then \
+	    echo "passed, but it must fail"; failed="$$failed $${fault%% *}"; \
+	  elif ! grep -h ': FAIL$$' $(FAULT_DIR)/run.log; then \
+	    tail -3 $(FAULT_DIR)/run.log; echo "ended without a FAIL verdict"; failed="$$failed $${fault%% *}"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks that did not fail:$$failed"; exit 1; fi; \
+	echo "own checks fault: every check failed on its bad input"
