@@ -39,7 +39,10 @@ FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A new netlist, SDC or tile view drops the flow's first database, so that
 # every stage after it runs again.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# The default netlist is synthesized again first when its RTL or SDC changed.
+TOP_NETLIST_RULE = $(if $(filter $(abspath build/synth/sfu_top/sfu_top.v),$(TOP_NETLIST)),build/synth/sfu_top/sfu_top.v)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_NETLIST_RULE)
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
