@@ -149,7 +149,7 @@ own-clock-slew-top-func own-clock-slew-top-shift: own-clock-slew-top-%: $(CHECK_
 # Each check has to fail once on a bad input or a tightened limit: a stage
 # spread of 10 ps, a fanout limit of 4, a tile whose LVT cells are all SLVT,
 # a flat slack floor of 100 ps, a reset-gate floor of 2 ns, a clock-path slew
-# limit of 10 ps, and a tile layout cut off halfway. This target passes only
+# limit of 10 ps, and a tile layout cut off after 3 MB. This target passes only
 # when every one of them fails.
 FAULT_DIR = build/own_checks_fault
 FAULT_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_DIR=$(FAULT_DIR) \
@@ -159,14 +159,16 @@ own-checks-fault: $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)/inputs
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_TILE_DEF) > $(FAULT_DIR)/inputs/sfu_tile_slvt.def
-	head -c 3000000 $(CHECK_TILE_DEF) > $(FAULT_DIR)/inputs/sfu_tile_cut.def
+	mkdir -p $(FAULT_DIR)/inputs/cut
+	head -c 3000000 $(CHECK_TILE_DEF) > $(FAULT_DIR)/inputs/cut/6_final.def
+	ln -sf $(abspath $(CHECK_TILE_SPEF)) $(FAULT_DIR)/inputs/cut/6_final.spef
 	{ cat $(CHECK_TILE_SDC); echo 'set_max_transition -clock_path 10 [get_clocks clk]'; } > $(FAULT_DIR)/inputs/sfu_tile_slew.sdc
 	@failed=""; \
 	for fault in "own-stage-balance STAGE_SPREAD_PS=10" "own-control-fanout-top FANOUT_LIMIT=4" \
 	    "own-slvt-share-tile CHECK_TILE_DEF=$(FAULT_DIR)/inputs/sfu_tile_slvt.def" \
 	    "own-flat-timing-setup FLAT_SLACK_PS=100" "own-reset-gate RESET_GATE_SLACK_PS=2000" \
 	    "own-clock-slew-tile-func CHECK_TILE_SDC=$(FAULT_DIR)/inputs/sfu_tile_slew.sdc" \
-	    "own-stage-balance CHECK_TILE_DEF=$(FAULT_DIR)/inputs/sfu_tile_cut.def"; do \
+	    "own-stage-balance CHECK_TILE_DEF=$(FAULT_DIR)/inputs/cut/6_final.def"; do \
 	  echo "== $$fault"; \
 	  if $(FAULT_RUN) $$fault > $(FAULT_DIR)/run.log 2>&1; then \
 	    echo "passed, but it must fail"; failed="$$failed $${fault%% *}"; \
