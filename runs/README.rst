@@ -17,10 +17,19 @@ top placement 22:47      detail place  -10.7    -39.9     -9.5     0 (trial) -- 
 tile route 23:25         GDS           +31.6    0         +7.4     0         0     2,801 cells  ``tile_signoff.rst``
 tile sign-off 02:42      sign-off      +40.3    --        +6.9     --        0     2,771 cells  ``tile_signoff.rst``
 top route 02:00          GDS           -46.8    -690      +5.5     0         0     59,769 die   ``top_signoff.rst``
-top sign-off 02:04       sign-off      -45.2    -553      met      --        --    59,769 die   ``top_signoff.rst``
+top sign-off 02:04       sign-off      -45.2    -553      met      --        --    59,769 die   ``rtl_changes.rst``
+tile route 03:49         GDS           +109.6   0         --       0         0     2,856 cells  ``tile_signoff.rst``
+tile sign-off 04:00      sign-off      +115.0   --        +8.9     --        0     2,826 cells  ``tile_signoff.rst``
+top route 03:55          GDS           +25.2    0         +6.9     0         0     59,599 die   ``top_signoff.rst``
+top route 05:55          GDS           +20.9    0         +8.1     0         0     59,732 die   ``top_signoff.rst``
+top sign-off 06:00       sign-off      +31.8    --        +8.2     --        0     59,732 die   ``top_signoff.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
-Hold before the clock tree is on ideal clocks. The tile's placement overflow
+The records of the tile's and the top's runs before 03:00 were replaced by
+those of the later runs of the same stage; their texts remain in the history
+of ``tile_signoff.rst`` and ``top_signoff.rst``, and ``rtl_changes.rst``
+quotes the top's first sign-off. Hold before the clock tree is on ideal
+clocks. The tile's placement overflow
 is global placement's density overflow, the top's that of a trial global
 route. Area is cell area where it says cells, and the die's area, tiles and
 SRAMs included, where it says die. The sign-off figures of each level are also

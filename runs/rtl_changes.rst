@@ -58,3 +58,11 @@ the warning is left standing.
 A mutant of the new cells survived the bench (``test_mode`` held at 0 on the
 core's hold select), because no warp ran in test mode. The directed run now
 runs a plan of warps with ``test_mode`` at 1.
+
+Synthesis of the changed top
+----------------------------
+
+The top synthesizes to 22,588 cells, 8,323 of them registers, against
+22,359 cells from the RTL of 22:47 (``trial_synthesis.rst``). The RTL changed
+in several steps between the two, and the difference was not broken down by
+change. The tile's RTL is unchanged, and its netlist (15,974 cells) with it.

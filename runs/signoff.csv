@@ -16,3 +16,21 @@ sfu_tile,setup_slack_ns,0.115038
 sfu_tile,synth_cells,15974
 sfu_tile,timed_endpoints,12090
 sfu_tile,wire_length_um,79985
+sfu_top,bench_ipa_pixels_per_cycle,32
+sfu_top,bench_latency_cycles,14
+sfu_top,bench_sfu_lanes_per_cycle,8
+sfu_top,bench_stream_end_ns,37799
+sfu_top,bench_stream_start_ns,35130
+sfu_top,cell_area_um2,6648.49
+sfu_top,core_area_um2,43484.1
+sfu_top,die_area_um2,92160
+sfu_top,excepted_endpoints,4883
+sfu_top,exceptions,18
+sfu_top,hold_slack_ns,0.008235
+sfu_top,max_delays_ns,15.938
+sfu_top,period_ns,0.938
+sfu_top,power_mw,65.2321
+sfu_top,setup_slack_ns,0.031828
+sfu_top,synth_cells,22572
+sfu_top,timed_endpoints,42062
+sfu_top,wire_length_um,576571

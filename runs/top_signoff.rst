@@ -1,16 +1,25 @@
 Top back end and sign-off
 =========================
 
-The top was synthesized from the frozen RTL and taken through floorplan,
-placement, clock tree, routing, fill and GDS (``make place-top cts-top
-grt-top route-top finish-top``, 4 threads, about 6 minutes from floorplan to
-GDS), on the tile's routed views. ``signoff run signoff/sfu_top.toml --record``
-then ran whole, beside the tile's own whole run, which ended in SIGNOFF PASS.
-When this record was written the top's run had passed or failed every check
-but ``drc``, ``mutants``, ``levels``, ``goals`` and ``record``, which were
-still running. The earlier whole run of the top, on the layout from before the
-reset fixes, passed ``drc`` (no marker beyond a stock block's) and
-``mutants``, and drew 65.2 mW and 0.47% of static drop.
+The top was synthesized from the RTL as changed after the freeze
+(``rtl_changes.rst``) and taken through floorplan, placement, clock tree,
+routing, fill and GDS (``make finish-top``, 4 threads, about six minutes), on
+the tile's routed views of 03:49. ``signoff run signoff/sfu_top.toml
+--record`` then ran whole (06:00, 92 minutes) and ended in SIGNOFF PASS.
+
+An earlier layout of the same RTL (03:55) passed slack, crossings and ir but
+failed ``exceptions``: the two bounds on the reset gates at the pins matched
+no path. The reset selection is now built of kit cells, so the only path from
+``rst_n`` to ``op_ready`` and ``res_valid`` runs through the clear arc of the
+synchronizer's flops, which the timer searches only when
+``sta_preset_clear_arcs_enabled`` is set. Unseen, that path had grown to
+795 ps against the 518 ps that the bound leaves after the output delay. The
+SDC now sets the variable in functional mode, the global-route stage sets it
+again, and the rebuilt layout meets the bound with 94.6 ps in hand
+(``make own-reset-gate``). With the variable set, synthesis maps the top
+differently (22,588 cells instead of 22,733), and the layout of 05:55 is built
+from that netlist. A layout of 05:17 had kept the older netlist, because the
+layout's rule did not see the synthesis as out of date, and was dropped.
 
 Clock tree
 ----------
@@ -25,17 +34,18 @@ From the routed layout (``6_clock_top.rpt``):
 ====== ========= ========= ============================== ============
 corner mean      spread    IN and OUT registers from mean limit
 ====== ========= ========= ============================== ============
-SS     482.9 ps  41.4 ps   -12.7 to +18.6 ps              46.9 ps
-FF     287.9 ps  33.5 ps   -9.7 to +19.5 ps               46.9 ps
+SS     472.9 ps  43.8 ps   -11.1 to +19.8 ps              46.9 ps
+FF     283.5 ps  30.7 ps   -8.1 to +13.6 ps               46.9 ps
 ====== ========= ========= ============================== ============
 
-The SRAM clocks lead their feeders by 18 to 49 ps at FF, and none of the 1,104
-SRAM inputs ends on a hold buffer (m4). Hold repair added 7,222 buffers after
-the tree and 11,850 in all after global routing, most of them on paths from
-the band's registers into the tiles, whose flops are clocked about 75 ps
-earlier than the band's (the tiles' clock pins at 151 to 164 ps and their own
-insertion on top). That count is the first figure to bring down by balancing
-the taps against the tiles' insertion delay.
+The SRAM clocks lead their feeders by 31.8 to 52.1 ps at FF, and none of the
+1,104 SRAM inputs ends on a hold buffer (m4). Hold repair added 7,340 buffers
+after the tree and 5,282 after global routing, 12,622 in all. Of the chains
+that they form, about half end on scan inputs and half on data inputs, and
+most of the latter start in the collector, whose gather, delay and OUT
+registers hang on separately gated branches of the tree. No hold buffer lies
+on a path into a tile. That count is the first figure to bring down, by
+balancing the gated branches of the collector and by ordering the chains.
 
 Stages
 ------
@@ -43,50 +53,60 @@ Stages
 ============== =============== ========= ========== ========================
 stage          setup WNS (SS)  TNS       hold (FF)  notes
 ============== =============== ========= ========== ========================
-clock tree     -66.8 ps        -1,162 ps -0.5 ps    after repair
-global route   -136.4 ps       -3,260 ps +9.9 ps    overflow cleared
-final          -46.8 ps        -690 ps   +5.5 ps    no router violation
+clock tree     -18.1 ps        -36 ps    -9.9 ps    after repair
+global route   +17.2 ps        0         +9.8 ps    overflow cleared
+final          +20.9 ps        0         +8.1 ps    2,359 router violations
+                                                    to 0
 ============== =============== ========= ========== ========================
 
-Design area is 59,769 um2 at 66% of the core, of which the tiles take 41,640
-um2 and the SRAMs 11,007 um2.
+Design area is 59,732 um2 of cells, tiles and SRAMs included.
 
 Sign-off
 --------
 
 ::
 
-  PASS  equiv        6 of 6 items passed
-  PASS  rtl          6 of 6 items passed
-  PASS  routing      6 of 6 items passed
-  PASS  gatesim      22 of 22 items passed
-  PASS  clocks       16 of 16 items passed
+  PASS  crossings    11 of 11 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  exceptions   3 of 3 items passed
   PASS  ir           2 of 2 items passed
-  FAIL  crossings    8 of 10 items passed
-  FAIL  slack        41 of 42 items passed
-        fail setup/func/SS: -0.045181 ns (at least 0), op_valid to
-        u_feeder_0.u_in_gate.u_icg/ENA; 23 of 19849 endpoints miss,
-        by 0.5531 ns in all
+        note: static, with ideal supplies: VDD at the 40 points of
+        power.sources; VSS at the 36 points of power.sources
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+        note: survivor 31 (all): rtl/sfu_format.sv:47:
+        u_tile_5.g_format[3].u_format.t6_magnitude[52] stuck at 0
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 192 of the die's 960 windows; --seed draws others
+        note: 133948 markers lie in 17 rules that stock blocks break too, and are not judged
+  SIGNOFF PASS sfu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
 
-The one timing miss is the path that the design review budgeted (m2):
-``op_valid`` from its pin at the east end to the enables of the IN clock
-gates, the westmost worst. After the tree the gate's clock arrives before
-the registers' clocks, so the enable has less than the planned 300 ps. The
-fix is in the RTL: let the per-slot ready copy alone open the IN gates and
-qualify the warp by ``op_valid`` in the issue logic, which takes the pin off
-the gates' enables.
+====================== ============ ============
+figure                 measured     limit
+====================== ============ ============
+setup slack, SS        +31.8 ps     0
+hold slack, FF         +8.2 ps      0
+port-register skew     23.2 ps      46.9 ps
+static IR drop, VSS    1.28%        1.8%
+static IR drop, VDD    1.07%        1.8%
+power                  65.2 mW      --
+DRC markers            0            0 beyond stock
+====================== ============ ============
 
-The crossing check found two items. The register reset's asynchronous output,
-which now drops the command request (D4), reached the request synchronizer
-without an entry, and is listed since this run. The second stays open:
-synthesis maps the reset synchronizer's test-mode multiplexer into an OA222
-whose consensus term keeps a structural path from ``rst_n`` to the
-synchronous resets with ``test_mode`` at 0, so the check sees the raw reset
-reach 155 registers and the tiles' reset pins. A multiplexer cell
-instantiated in ``sfu_reset_sync``, or release flops on the scan chains in
-place of the bypass, removes it.
+The IR drop is taken from feed points that stand for the SM grid's bumps, one
+per rail every 50 um on the M9 straps. Fed over the full length of every
+strap, as in the top's first sign-off, the same grid read 0.47%.
 
-The earlier run on the RTL before the two reset fixes (D4, D5) failed ``rtl``
-and the ``rst_n`` sweep of ``gatesim`` on those two registers, and failed
-rst_n to ``res_valid`` by 450 ps because the reset's input delay counted from
-the mean clock arrival. All three pass on this layout.
+The surviving mutant holds bit 52 of an interpolation lane's magnitude at 0.
+No input reaches that bit: each aligned product term of a lane is below
+2^50.0004 (a 24-bit mantissa times at most 2^16 + 16, shifted by 10), the
+constant term below 2^38, so the three-term sum stays below 2^52, and the
+shared formatter takes at most 39 bits. It is listed as a test gap that no
+test can close.
+
+The DRC deck ran on 192 of the die's 960 windows, as the sign-off command
+draws them; the other windows were not checked in this run. Not run here:
+the top's sign-off with the tiles flat (the project's flat
+timing covers that, ``make own-flat-timing``: +21.7 ps setup at SS, +8.1 ps
+hold at FF, +10.1 ps hold in shift mode).
