@@ -10,6 +10,10 @@ ir_drop_pct = 0.7              # the tile's share of the 2.5% per-rail static dr
 top_layer = "M6"
 top_supply_layer = "M6"
 
+[power]
+from_ns = "stream_start_ns"    # activity of the sustained stream of the workload run
+to_ns = "stream_end_ns"
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -21,3 +25,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 5210                     # outline at 58% utilization, fixed at RTL freeze (54 x 96.4 um)

@@ -12,6 +12,8 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0 # each table SRAM
+from_ns = "stream_start_ns"    # activity of the sustained stream of the workload run
+to_ns = "stream_end_ns"
 
 [[timing.clock]]
 name = "clk"
@@ -99,3 +101,7 @@ min = 32
 [[goal]]
 figure = "bench_sfu_lanes_per_cycle"
 min = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 92160                    # 480 x 192 um outline, fixed at RTL freeze
