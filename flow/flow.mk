@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/stamps.mk
 
 SYNTH_DIR = build/synth
 TILE_WORK = build/flow_tile
@@ -25,11 +26,14 @@ FLOW_TILE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 synth-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 synth-top: $(SYNTH_DIR)/sfu_top/sfu_top.v
 
-$(SYNTH_DIR)/sfu_tile/sfu_tile.v: $(TILE_RTL) designs/sfu_tile.json constraints/sfu_tile.sdc tools/synth.tcl
+$(STAMP_DIR)/synth-tile.sha: STAMP_FILES = $(TILE_RTL) designs/sfu_tile.json constraints/sfu_tile.sdc tools/synth.tcl
+$(STAMP_DIR)/synth-top.sha: STAMP_FILES = $(RTL) design.json constraints/sfu_top.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/sfu_tile/sfu_tile.v: $(STAMP_DIR)/synth-tile.sha
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,sfu_tile,$(SYNTH_DIR)/sfu_tile) > $(SYNTH_DIR)/sfu_tile.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_tile.log; exit 1)
 
-$(SYNTH_DIR)/sfu_top/sfu_top.v: $(RTL) constraints/sfu_top.sdc tools/synth.tcl
+$(SYNTH_DIR)/sfu_top/sfu_top.v: $(STAMP_DIR)/synth-top.sha
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,sfu_top,$(SYNTH_DIR)/sfu_top) > $(SYNTH_DIR)/sfu_top.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_top.log; exit 1)
 
@@ -63,9 +67,10 @@ TILE_DEFS = for stage in $(TILE_RESULTS)/$(1)*.odb; do \
 	  ODB_FILE=$$stage DEF_FILE=$${stage%.odb}.def $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null || exit 1; \
 	done
 
-TILE_PLACE_INPUTS = $(SYNTH_DIR)/sfu_tile/sfu_tile.v constraints/sfu_tile.sdc \
-	$(addprefix flow/sfu_tile/,floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
-	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl place_checks.tcl)
+$(STAMP_DIR)/tile-place.sha: STAMP_FILES = constraints/sfu_tile.sdc \
+	$(addprefix flow/sfu_tile/,config.mk floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
+	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl place_checks.tcl picture.tcl)
+TILE_PLACE_INPUTS = $(SYNTH_DIR)/sfu_tile/sfu_tile.v $(STAMP_DIR)/tile-place.sha
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_PLACE_INPUTS)
 	$(MAKE) place-tile
@@ -73,8 +78,9 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_PLACE_INPUTS)
 # clock tree, with timing repaired at both corners
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/sfu_tile/config.mk flow/sfu_tile/pre_cts.tcl \
-		flow/sfu_tile/post_cts.tcl
+$(STAMP_DIR)/tile-cts.sha: STAMP_FILES = $(addprefix flow/sfu_tile/,config.mk pre_cts.tcl post_cts.tcl)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile-cts.sha
 	$(FLOW_TILE) do-cts
 	$(call TILE_DEFS,4_)
 
@@ -108,12 +114,13 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 # The tile's LEF and its timing views, one corner a session, because with
 # several corners loaded every view takes the slow clock-to-output.
 TILE_VIEW_DIR = $(TILE_WORK)/views
+$(STAMP_DIR)/tile-views.sha: STAMP_FILES = constraints/sfu_tile.sdc flow/sfu_tile/views.tcl
 
 views-tile: $(TILE_VIEW_DIR)/sfu_tile.lef $(TILE_VIEW_DIR)/sfu_tile_slow.lib $(TILE_VIEW_DIR)/sfu_tile_typical.lib \
 	$(TILE_VIEW_DIR)/sfu_tile_fast.lib
 
 $(TILE_VIEW_DIR)/sfu_tile.lef $(TILE_VIEW_DIR)/sfu_tile_slow.lib $(TILE_VIEW_DIR)/sfu_tile_typical.lib \
-		$(TILE_VIEW_DIR)/sfu_tile_fast.lib &: $(TILE_RESULTS)/6_final.gds constraints/sfu_tile.sdc flow/sfu_tile/views.tcl
+		$(TILE_VIEW_DIR)/sfu_tile_fast.lib &: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-views.sha
 	mkdir -p $(TILE_VIEW_DIR)
 	for corner in slow typical fast; do \
 	  $(FLOW_TILE) run RUN_SCRIPT=$(abspath flow/sfu_tile/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \

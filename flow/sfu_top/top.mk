@@ -47,9 +47,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_NETLIST_RULE)
 	cp $< $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(STAMP_DIR)/top-sdc.sha: STAMP_FILES = $(TOP_SDC)
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/top-sdc.sha
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_SDC) $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 $(TOP_WORK)/tile_views.used: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) FORCE
@@ -58,12 +60,11 @@ $(TOP_WORK)/tile_views.used: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) FORCE
 	  rm -f $(TOP_RESULTS)/1_synth.odb; echo "$(TILE_VIEWS)" > $@; \
 	fi
 
-.PHONY: FORCE
-FORCE:
+$(STAMP_DIR)/top-interim-views.sha: STAMP_FILES = $(TILE_SDC) $(FLOW_TOP_DIR)/tile_views.tcl
 
 $(INTERIM_VIEWS)/sfu_tile.lef $(INTERIM_VIEWS)/sfu_tile_slow.lib $(INTERIM_VIEWS)/sfu_tile_typical.lib \
 		$(INTERIM_VIEWS)/sfu_tile_fast.lib &: \
-		$(wildcard $(TILE_DB)) $(TILE_SDC) $(FLOW_TOP_DIR)/tile_views.tcl
+		$(wildcard $(TILE_DB)) $(STAMP_DIR)/top-interim-views.sha
 	mkdir -p $(INTERIM_VIEWS)
 	sed '/set_driving_cell/d' $(TILE_SDC) > $(INTERIM_VIEWS)/sfu_tile_views.sdc
 	for corner in slow typical fast; do \
@@ -82,14 +83,17 @@ TOP_DEFS = for stage in $(TOP_RESULTS)/$(1)*.odb; do \
 	done; \
 	cp $(TOP_RESULTS)/3_place.def $(TOP_WORK)/placed.def
 
-# A stage's database goes when a script or setting of that stage is newer,
-# since the stock flow tracks only databases.
-TOP_STALE = for script in $(2); do \
-	  if [ $$script -nt $(TOP_RESULTS)/$(1).odb ]; then rm -f $(TOP_RESULTS)/$(1).odb; fi; \
-	done
-TOP_PLACE_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl scan_stitch.tcl)
-TOP_CTS_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
-	sram_clocks.tcl post_cts.tcl parasitics.tcl)
+# A stage's database goes when the content stamp of its scripts and settings
+# is newer, since the stock flow tracks only databases.
+TOP_STALE = if [ $(STAMP_DIR)/$(2).sha -nt $(TOP_RESULTS)/$(1).odb ]; then rm -f $(TOP_RESULTS)/$(1).odb; fi
+$(STAMP_DIR)/top-floorplan.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk pins.tcl macros.tcl rows.tcl pdn.tcl) \
+	$(FLOW_TOP_DIR)/../common/scan_swap.tcl
+$(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl \
+	scan_stitch.tcl resize.tcl report_place.tcl check_place.tcl picture.tcl)
+$(STAMP_DIR)/top-cts.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
+	sram_clocks.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl)
+$(STAMP_DIR)/top-final.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,final_report.tcl picture.tcl)
+$(STAMP_DIR)/top-views.sha: STAMP_FILES = $(TOP_SDC) $(FLOW_TOP_DIR)/views.tcl
 
 # clock arrivals, SRAM clocks, hold buffers and slack of one stage
 TOP_CLOCK_REPORT = $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_clock.tcl \
@@ -101,8 +105,9 @@ TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top views-top
 
-floorplan-top: $(TOP_INPUTS)
+floorplan-top: $(TOP_INPUTS) $(STAMP_DIR)/top-floorplan.sha
 	@test -x "$(PNR_EXE)" || { echo "PNR_EXE names no place-and-route executable"; exit 1; }
+	$(call TOP_STALE,1_synth,top-floorplan)
 	$(FLOW_TOP) floorplan
 	for stage in $(TOP_RESULTS)/2_*.odb; do \
 	  ODB_FILE=$$stage DEF_FILE=$${stage%.odb}.def $(PNR_EXE) -exit -no_init \
@@ -110,8 +115,8 @@ floorplan-top: $(TOP_INPUTS)
 	done
 	cp $(TOP_RESULTS)/2_floorplan.def $(TOP_WORK)/floorplan.def
 
-place-top: floorplan-top
-	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
+place-top: floorplan-top $(STAMP_DIR)/top-place.sha
+	$(call TOP_STALE,3_3_place_gp,top-place)
 	$(FLOW_TOP) place
 	$(call TOP_DEFS,3_)
 	$(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
@@ -125,9 +130,10 @@ place-top: floorplan-top
 # Each later stage starts from the database that the one before it saved, so
 # a change reruns only from the stage that it touches. The clock-tree stage
 # builds a missing placement itself, without place-top's checks.
-cts-top: $(TOP_INPUTS)
-	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
-	$(call TOP_STALE,4_1_cts,$(TOP_CTS_SCRIPTS))
+cts-top: $(TOP_INPUTS) $(STAMP_DIR)/top-floorplan.sha $(STAMP_DIR)/top-place.sha $(STAMP_DIR)/top-cts.sha
+	$(call TOP_STALE,1_synth,top-floorplan)
+	$(call TOP_STALE,3_3_place_gp,top-place)
+	$(call TOP_STALE,4_1_cts,top-cts)
 	$(FLOW_TOP) cts
 	$(call TOP_DEFS,[34]_)
 	$(call TOP_CLOCK_REPORT,4,4_cts,placement)
@@ -141,8 +147,8 @@ route-top: grt-top
 	$(FLOW_TOP) route
 	$(call TOP_DEFS,5_)
 
-finish-top: route-top
-	$(call TOP_STALE,6_1_fill,$(FLOW_TOP_DIR)/final_report.tcl)
+finish-top: route-top $(STAMP_DIR)/top-final.sha
+	$(call TOP_STALE,6_1_fill,top-final)
 	$(FLOW_TOP) finish
 	$(call TOP_DEFS,6_1_)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
@@ -156,7 +162,7 @@ TOP_VIEW_DIR = $(TOP_WORK)/views
 
 views-top: $(TOP_VIEW_DIR)/sfu_top.lef
 
-$(TOP_VIEW_DIR)/sfu_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(FLOW_TOP_DIR)/views.tcl
+$(TOP_VIEW_DIR)/sfu_top.lef: $(TOP_RESULTS)/6_final.odb $(STAMP_DIR)/top-views.sha
 	mkdir -p $(TOP_VIEW_DIR)
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP_VIEW_DIR)/sfu_top_views.sdc
 	for corner in slow typical fast; do \

@@ -90,11 +90,13 @@ VIEWS_RUN = mkdir -p $(CHECK_DIR)/views; \
 	timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_DIR)/$(1).log 2>&1 || { grep -v -E '$(CHECK_QUIET)' $(CHECK_DIR)/$(1).log; exit 1; }; \
 	tail -1 $(CHECK_DIR)/$(1).log
 
-$(CHECK_DIR)/views/sfu_tile.v $(CHECK_DIR)/views/sfu_tile.spef &: $(CHECK_TILE_DEF) $(CHECK_SCRIPTS)/views.tcl
+$(STAMP_DIR)/check-views.sha: STAMP_FILES = $(CHECK_SCRIPTS)/views.tcl $(CHECK_SCRIPTS)/load.tcl
+
+$(CHECK_DIR)/views/sfu_tile.v $(CHECK_DIR)/views/sfu_tile.spef &: $(CHECK_TILE_DEF) $(STAMP_DIR)/check-views.sha
 	@$(call VIEWS_RUN,views_tile,env $(TILE_CHECK_ENV) NETLIST_OUT=$(CHECK_DIR)/views/sfu_tile.v \
 	  SPEF_OUT=$(CHECK_DIR)/views/sfu_tile.spef $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/views.tcl)
 
-$(CHECK_DIR)/views/sfu_top.v $(CHECK_DIR)/views/sfu_top.spef &: $(CHECK_TOP_DEF) $(CHECK_SCRIPTS)/views.tcl
+$(CHECK_DIR)/views/sfu_top.v $(CHECK_DIR)/views/sfu_top.spef &: $(CHECK_TOP_DEF) $(STAMP_DIR)/check-views.sha
 	@$(call VIEWS_RUN,views_top,env $(TOP_CHECK_ENV) NETLIST_OUT=$(CHECK_DIR)/views/sfu_top.v \
 	  SPEF_OUT=$(CHECK_DIR)/views/sfu_top.spef $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/views.tcl)
 
