@@ -62,19 +62,41 @@ feed-points: $(TOP_RESULTS)/6_final.def $(STAMP_DIR)/feed-points.sha
 
 # every level from a clean checkout to GDS, the sign-off command at each
 # level, then the project's own checks on the final layouts
-signoff-top: finish-top
-	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sfu_top
+# The tile's sign-off runs beside the top's layout, and the own checks beside
+# the top's sign-off, which reads the tile's run. A failed step does not stop
+# the others, and the target fails at the end.
+SIGNOFF_LEVEL_JOBS ?= 8
+SIGNOFF_RECORD ?=
+SIGNOFF_LOG = build/signoff_steps
 
-SIGNOFF_STEPS = signoff-tile signoff-top scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
+signoff-tile: $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/sfu_tile.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_tile
+
+signoff-top: finish-top
+	signoff run signoff/sfu_top.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top
+
+OWN_STEPS = scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
 	check-floorplan-tile check-floorplan-top own-checks own-checks-fault
 
+# $(call SIGNOFF_STEP,STEP) runs one step, logs it, and notes a failure
+SIGNOFF_STEP = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOG)/$(1).log 2>&1 \
+	  && echo "$(1): passed" || { echo "$(1): FAILED (see $(SIGNOFF_LOG)/$(1).log)"; touch $(SIGNOFF_LOG)/$(1).failed; }; }
+
 signoff:
-	$(MAKE) final-tile views-tile finish-top views-top
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi
+	rm -rf $(SIGNOFF_LOG)
+	mkdir -p $(SIGNOFF_LOG)
+	$(MAKE) final-tile views-tile
+	$(call SIGNOFF_STEP,signoff-tile) & \
+	{ $(MAKE) finish-top views-top > $(SIGNOFF_LOG)/layout-top.log 2>&1 || touch $(SIGNOFF_LOG)/layout-top.failed; }; \
+	wait
+	@test ! -e $(SIGNOFF_LOG)/layout-top.failed || { tail -20 $(SIGNOFF_LOG)/layout-top.log; exit 1; }
+	$(call SIGNOFF_STEP,signoff-top) & \
+	for step in $(OWN_STEPS); do $(call SIGNOFF_STEP,$$step); done; \
+	wait
+	@failed=$$(cd $(SIGNOFF_LOG) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	tail -n 1 $(SIGNOFF_LOG)/signoff-tile.log $(SIGNOFF_LOG)/signoff-top.log; \
+	if [ -n "$$failed" ]; then echo "sign-off steps that failed: $$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
 
 # what CI runs on every landing
 test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault

@@ -20,7 +20,7 @@ FLOW_TILE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth-tile synth-tile-lanes synth-top equivalence-tile place-tile early-tile check-floorplan-tile \
-	cts-tile grt-tile route-tile final-tile views-tile signoff-tile
+	cts-tile grt-tile route-tile final-tile views-tile
 
 # synthesis
 synth-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
@@ -126,10 +126,6 @@ $(TILE_VIEW_DIR)/sfu_tile.lef $(TILE_VIEW_DIR)/sfu_tile_slow.lib $(TILE_VIEW_DIR
 	  $(FLOW_TILE) run RUN_SCRIPT=$(abspath flow/sfu_tile/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) || exit 1; \
 	done
-
-# sign-off of the routed tile
-signoff-tile: $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/sfu_tile.toml -j 4 --out build/signoff/sfu_tile
 
 # the layout held to the floorplan and scan targets
 check-floorplan-tile: $(TILE_WORK)/placed.def
