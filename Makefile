@@ -5,6 +5,7 @@ include tools/equivalence.mk
 include scripts/sim_checks.mk
 include scripts/checks/checks.mk
 include flow/sfu_top/top.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 4
 

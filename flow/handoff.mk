@@ -1,0 +1,110 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
+HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs
+HANDOFF_TILE = $(HANDOFF_DIR)/sfu_tile
+HANDOFF_TOP = $(HANDOFF_DIR)/sfu_top
+HANDOFF_MODES = func shift
+
+# $(call HANDOFF_FILES,DESIGN) lists what each level hands off
+HANDOFF_VIEWS = $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(call HANDOFF_VIEWS,$(1)) $(1).v $(1)_slow.spef $(1)_fast.spef \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
+HANDOFF_TILE_FILES = $(call HANDOFF_FILES,sfu_tile)
+HANDOFF_TOP_FILES = $(call HANDOFF_FILES,sfu_top) $(HANDOFF_TOP)/sfu_top_pin_order.csv
+HANDOFF_READ_BACK = $(foreach design,sfu_tile sfu_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/read_back_$(design)_$(mode).log))
+
+# The top's sessions take the tile's views from the hand-off, the same files
+# that the integrator gets.
+HANDOFF_TILE_VIEWS = TILE_LEF=$(abspath $(HANDOFF_TILE)/sfu_tile.lef) \
+	TILE_SLOW_LIB=$(abspath $(HANDOFF_TILE)/sfu_tile_slow.lib) \
+	TILE_TYPICAL_LIB=$(abspath $(HANDOFF_TILE)/sfu_tile_typical.lib) \
+	TILE_FAST_LIB=$(abspath $(HANDOFF_TILE)/sfu_tile_fast.lib)
+
+# $(call HANDOFF_RUN,FLOW,LOG,SETTINGS) runs a script in the flow's setting,
+# with its log in the hand-off folder and none in the flow's work folder
+HANDOFF_RUN = mkdir -p $(HANDOFF_LOGS); \
+	$(1) run RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(HANDOFF_LOGS) $(3) > /dev/null \
+	  || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+check-handoff: $(HANDOFF_READ_BACK)
+
+# layout and views
+$(HANDOFF_TILE)/sfu_tile.gds: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_TILE)/,$(call HANDOFF_VIEWS,sfu_tile)): $(HANDOFF_TILE)/%: $(TILE_VIEW_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/sfu_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# views-top names only the LEF as its target, and writes the Liberty with it
+$(addprefix $(HANDOFF_TOP)/,$(call HANDOFF_VIEWS,sfu_top)): $(TOP_VIEW_DIR)/sfu_top.lef
+	mkdir -p $(@D)
+	cp $(TOP_VIEW_DIR)/$(@F) $@
+
+$(HANDOFF_TOP)/sfu_top_pin_order.csv: $(TOP_WORK)/sfu_top_pin_order.csv
+	mkdir -p $(@D)
+	cp $< $@
+
+# routed netlist and parasitics, one corner a session
+$(addprefix $(HANDOFF_TILE)/sfu_tile,.v _slow.spef _fast.spef) &: $(TILE_RESULTS)/6_final.odb \
+		$(HANDOFF_SCRIPTS)/parasitics.tcl
+	mkdir -p $(HANDOFF_TILE)
+	for corner in slow fast; do \
+	  $(call HANDOFF_RUN,$(FLOW_TILE),sfu_tile_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \
+	    HANDOFF_CORNER=$$corner HANDOFF_OUT=$(abspath $(HANDOFF_TILE))); \
+	done
+
+$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(TOP_RESULTS)/6_final.odb \
+		$(HANDOFF_SCRIPTS)/parasitics.tcl $(FLOW_TOP_DIR)/parasitics.tcl $(FLOW_TOP_DIR)/final_report.tcl
+	mkdir -p $(HANDOFF_TOP)
+	for corner in slow fast; do \
+	  $(call HANDOFF_RUN,$(FLOW_TOP),sfu_top_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \
+	    $(HANDOFF_TILE_VIEWS) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(abspath $(HANDOFF_TOP))); \
+	done
+
+# constraints of each mode, resolved against the routed layout
+$(HANDOFF_TILE)/sfu_tile_%.sdc: $(HANDOFF_TILE)/sfu_tile_slow.spef $(HANDOFF_TILE)/sfu_tile_fast.spef \
+		constraints/sfu_tile.sdc $(HANDOFF_SCRIPTS)/constraints.tcl
+	$(call HANDOFF_RUN,$(FLOW_TILE),sfu_tile_constraints_$*,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl \
+	  SIGNOFF_MODE=$* HANDOFF_OUT=$(abspath $(HANDOFF_TILE)))
+
+$(HANDOFF_TOP)/sfu_top_%.sdc: $(HANDOFF_TOP)/sfu_top_slow.spef $(HANDOFF_TOP)/sfu_top_fast.spef \
+		$(HANDOFF_TILE)/sfu_tile_slow.lib $(HANDOFF_TILE)/sfu_tile_fast.lib $(TOP_SDC) $(HANDOFF_SCRIPTS)/constraints.tcl
+	$(call HANDOFF_RUN,$(FLOW_TOP),sfu_top_constraints_$*,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl \
+	  $(HANDOFF_TILE_VIEWS) SIGNOFF_MODE=$* HANDOFF_OUT=$(abspath $(HANDOFF_TOP)))
+
+# Every SDC is read back in the static timer, with no helper, onto the
+# netlist and the parasitics of both corners. A log is kept only for a pass.
+HANDOFF_READ_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SCRIPTS=$(HANDOFF_SCRIPTS)
+
+$(HANDOFF_LOGS)/read_back_sfu_tile_%.log: $(HANDOFF_TILE_FILES) $(HANDOFF_SCRIPTS)/read_back.tcl
+	mkdir -p $(@D)
+	env $(HANDOFF_READ_ENV) DESIGN=sfu_tile HANDOFF_FOLDER=$(HANDOFF_TILE) SIGNOFF_MODE=$* \
+	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_back.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep "^read back" $@
+
+$(HANDOFF_LOGS)/read_back_sfu_top_%.log: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_SCRIPTS)/read_back.tcl
+	mkdir -p $(@D)
+	env $(HANDOFF_READ_ENV) DESIGN=sfu_top HANDOFF_FOLDER=$(HANDOFF_TOP) SIGNOFF_MODE=$* \
+	  MACRO_LIBS_SLOW="$(HANDOFF_TILE)/sfu_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" \
+	  MACRO_LIBS_FAST="$(HANDOFF_TILE)/sfu_tile_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" \
+	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_back.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep "^read back" $@
+
+# file list with sizes and checksums, and the run that the files come from
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK) $(HANDOFF_SCRIPTS)/manifest.sh
+	sh $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF_DIR) sfu_tile=$(TILE_RESULTS)/6_final.odb \
+	  sfu_top=$(TOP_RESULTS)/6_final.odb > $@.part
+	mv $@.part $@
+	cat $@
