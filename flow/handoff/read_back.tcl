@@ -18,8 +18,13 @@ if {[catch {
 
   # the SDC alone, where any message counts against it
   set sdc [readable $folder/${design}_$mode.sdc]
-  with_output_to_variable messages [list read_sdc $sdc]
+  sta::redirect_string_begin
+  set stopped [catch {read_sdc $sdc} result]
+  set messages [sta::redirect_string_end]
   puts $messages
+  if {$stopped} {
+    error "read_sdc stopped: $result"
+  }
   set faults [regexp -all -line {^(Warning|Error)} $messages]
 
   set clocks [llength [all_clocks]]
