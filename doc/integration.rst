@@ -1,0 +1,248 @@
+Vejle-SFU integration
+=====================
+
+``sfu_top`` is a hard block of 480 by 192 um with one supply (VDD, VSS), two
+clocks (``clk`` at 938 ps, ``reg_clk`` at 5 ns) and 2,250 signal pins on its
+south and west edges. It contains the eight ``sfu_tile`` blocks and eight
+``fakeram_256x128`` table SRAMs, and its GDS holds the tiles' layouts. Ports
+and registers are specified in :doc:`interface`, function and floorplan in
+:doc:`specification`.
+
+Figures below come from the routed top of 05:55 and the tile of 03:49
+(``runs/top_signoff.rst``, ``runs/tile_signoff.rst``), and from the sign-off
+runs named with them. They will be refreshed from the release run.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below into ``build/handoff/sfu_top/`` and
+``build/handoff/sfu_tile/`` from the routed databases, after ``make
+signoff``. ``build/handoff/manifest.txt`` lists each file with its size and
+SHA-256, the databases with their times, and the commit of the checkout.
+Every SDC is read back in OpenSTA onto the netlist and both SPEF files before
+the manifest is written (``make check-handoff``). On the databases above the
+whole target took 5 minutes 42 seconds.
+
+============================== ============================================================
+file                           contents
+============================== ============================================================
+``sfu_top.gds``                the layout with the tiles merged in, and the SRAMs as empty cells
+``sfu_top.lef``                abstract: outline, pins, M9 supply pins, obstructions
+``sfu_top_slow.lib``           timing view at SS, with ``_typical`` (TT) and ``_fast`` (FF)
+``sfu_top.v``                  routed netlist without fill, tap and other physical cells
+``sfu_top_slow.spef``          parasitics for SS, with ``_fast`` for FF
+``sfu_top_func.sdc``           constraints of functional mode, with ``_shift`` for scan shift
+``sfu_top_pin_order.csv``      every pin in edge order with its layer and centre
+============================== ============================================================
+
+The tile's folder holds the same set without the pin-order file. The kit has
+no SRAM layout, so the SRAM cells of the GDS are empty, and the SRAM layout
+is to be supplied at chip assembly. The kit's extraction rules have a single
+process corner, so the SS and FF SPEF files are equal and the corners differ
+only in their cell libraries.
+
+Outline and abutment
+--------------------
+
+The outline is 480 um wide and 192 um high, origin at the south-west corner,
+and the views describe it in orientation R0 with the long side south. The
+core rows keep 1.08 um from every edge. The eight tiles (54 by 96.39 um) stand
+along the north edge on a 59.904 um pitch, tile t over lanes 4t to 4t+3 from
+west to east, and the band below them holds the issue logic, the SRAMs and
+the registers at the pins.
+
+The north and east edges carry no pins, because the texture unit and L1 abut
+there. The abstract obstructs M1 to M9 over the whole outline, so no SM
+wiring crosses the block and the SM grid meets it only at its M9 supply pins.
+DRC was run on the block alone, so spacing across an abutted edge has not
+been checked.
+
+Inside the block the following keep-outs were used. They matter only for a
+change to the layout.
+
+================================= ===================================================
+object                            keep-out
+================================= ===================================================
+tiles                             no halo, and rows end 2 um below the tile row
+table SRAMs                       2 um around each, for rows and for the power grid
+clock branch points and taps      soft placement blockages, 3 um wide and 4 rows high
+================================= ===================================================
+
+Pins
+----
+
+Each pin is a rectangle of its layer's minimum width, twelve widths long,
+touching the edge, and centred on a routing track.
+
+====== ====== ====== =========================================================================
+edge   layers pins   order
+====== ====== ====== =========================================================================
+south  M5, M7 2,135  x = 1.98 to 478.00 um, layers alternating. Lane 0 at the west end, each
+                     lane's 32 ``op_data`` bits followed by its 32 ``res_data`` bits, then
+                     ``op_mask``/``res_mask`` and ``op_tag``/``res_tag`` bit by bit,
+                     ``op_code``, ``op_valid``, ``op_ready`` and ``res_valid`` at the east end
+west   M4, M6 115    y = 3.08 to 45.52 um: ``scan_en``, ``test_mode``, ``scan_in``/``scan_out``
+                     bit by bit, ``rst_n``. ``clk`` alone at y = 47.50 um on M6. y = 49.55 to
+                     92.24 um: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+                     ``reg_ack``, ``reg_addr``, ``reg_wdata``/``reg_rdata`` bit by bit
+north  --     0      texture unit abuts
+east   --     0      L1 abuts
+====== ====== ====== =========================================================================
+
+``sfu_top_pin_order.csv`` has the columns ``order``, ``port``, ``edge``,
+``layer``, ``x_um`` and ``y_um`` (the pin's centre). The floorplan step writes
+it from the placed pins (``flow/sfu_top/pins.tcl``), so it matches the
+LEF of the same run.
+
+Clocks
+------
+
+================ ====== ======== ============= ==================================================
+port             layer  period   pin           sinks
+================ ====== ======== ============= ==================================================
+``clk``          M6     938 ps   west, y 47.50 8,089 registers in the band, eight tile clock pins,
+                                               eight SRAM clock pins
+``reg_clk``      M6     5 ns     west, y 49.55 the register port and register file
+================ ====== ======== ============= ==================================================
+
+``clk`` runs unloaded from its pin to the centre of the band and through a
+balanced tree to one tap per slot. The SM's tree should deliver ``clk`` to
+the pin earlier, by the insertion delay below, than to its own registers that
+exchange data with the block. Arrivals from the ``clk`` pin, routed top of
+05:55 (``6_clock_top.rpt``, written by ``make finish-top``):
+
+=================================== ============== ==============
+sink                                SS             FF
+=================================== ============== ==============
+top registers, mean                 472.9 ps       283.5 ps
+top registers, spread               43.8 ps        30.7 ps
+IN and OUT registers from the mean  -11.1/+19.8 ps -8.1/+13.6 ps
+tile clock pins                     258.6-261.8 ps 161.3-163.1 ps
+SRAM clock pins                     389.3-429.8 ps 236.0-255.8 ps
+=================================== ============== ==============
+
+The tree is balanced against the tiles' own insertion delay, so the tile
+clock pins are reached about 210 ps (SS) and 120 ps (FF) ahead of the top's
+registers. ``reg_clk`` reaches its registers 62.9 to 130.7 ps after its pin,
+early at FF to late at SS (same report).
+
+Port timing
+-----------
+
+The port budgets of the SDC count from the mean ``clk`` or ``reg_clk``
+arrival at the block's registers, in both modes. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs see 4 fF.
+
+=============================================================== =========== ========= ====== ===
+ports                                                           clock       direction max    min
+=============================================================== =========== ========= ====== ===
+``op_valid``, ``op_code``, ``op_tag``, ``op_mask``, ``op_data`` ``clk``     input     375 ps 0
+``op_ready`` and every ``res_*`` port                           ``clk``     output    420 ps 0
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``            ``reg_clk`` input     2.5 ns 0
+``reg_ack``, ``reg_rdata``                                      ``reg_clk`` output    2.5 ns 0
+``scan_in[15:0]``, ``scan_out[15:0]``                           ``clk``     both      2 ns   0
+``scan_in[16]``, ``scan_out[16]``                               ``reg_clk`` both      2 ns   0
+=============================================================== =========== ========= ====== ===
+
+``rst_n`` and ``reg_rst_n`` are bounded to one period of their clock from the
+clock's source (10 ns in shift mode) and have no hold check. In functional
+mode ``rst_n`` must also reach ``op_ready`` and ``res_valid``, and
+``reg_rst_n`` reach ``reg_ack``, within one period, output delay included.
+These two bounds run through the clear arcs of the reset synchronizers'
+flops. The functional SDC sets OpenSTA's ``sta_preset_clear_arcs_enabled`` for
+them. A timer that does not search clear arcs finds no path there and leaves
+the two bounds unchecked.
+
+The hand-off SDC files are plain SDC, written by the timer after the project's
+constraints were read against the routed layout with both corners loaded. Each
+port delay names the register nearest the mean arrival as its reference pin,
+and the file states its units (ps and fF). Functional mode holds ``scan_en``
+and ``test_mode`` at 0. Shift mode holds both at 1 and runs both clocks at
+10 ns.
+
+Timing views
+------------
+
+Each Liberty view is written from the routed layout and its SPEF in a session
+of its own corner, because with several corners loaded every view took the
+slow clock-to-output. The views are written without the SDC's port driver,
+and with ``scan_en`` and ``test_mode`` free, so they hold the arcs of both
+modes.
+
+The view writer leaves out every SDC exception with ``-to`` or ``-through``.
+In the top these are the two reset-gate bounds, the false paths to
+``scan_out`` in functional mode, and the bounds and hold false paths between
+``clk`` and ``reg_clk``. The views therefore time those paths tighter than
+sign-off does. Timing the SM against the netlist, SPEF and SDC gives the
+layout's own figures.
+
+Power
+-----
+
+The block has one supply. Its supply pins are the M9 straps, which the SM
+grid lands on. The grid below them, as built by ``flow/sfu_top/pdn.tcl``:
+
+====== =============== ======== ========== =========================================
+layer  direction       width    pitch      rails
+====== =============== ======== ========== =========================================
+M9     north-south     1.6 um   10.8 um    44 a rail, y = 1.07 to 190.90 um, the block's
+                                           pins, the first VSS strap from x = 4.28 um,
+                                           each VDD strap 1.0 um east of a VSS strap
+M8     east-west       1.6 um   10.8 um    18 a rail, 1.0 um apart, not pins
+M7     north-south     0.544 um 10.8 um    joins M8 to the band's M5 and M6 and to the
+                                           tiles' M6 supply pins
+====== =============== ======== ========== =========================================
+
+Pitches are those of one rail. The static IR drop of the top is signed off
+at 1.8% a rail, with the tile's 0.7% on top of it, against 2.5% a rail in
+all. It is taken from feed points that stand for the SM grid's bumps: one a
+rail every 50 um along the M9 straps, in rows 50 um apart, the two rails
+offset by 25 um (40 VDD and 36 VSS points, ``signoff/sfu_top.sources.toml``).
+The sign-off run of 06:00 read 1.07% on VDD and 1.28% on VSS. A sparser bump
+grid than this needs the drop analysed again.
+
+Placeholder until the release run, whose stream power is being measured
+again: the sustained stream of the workload run drew 129.2 mW at TT in the
+sign-off run ``build/signoff/sfu_top.stream2``, about 185 mA at the 0.7 V
+supply, and the static drop read 1.62% on VDD and 1.75% on VSS. That figure,
+like every power figure of the block, is an estimate (see below).
+
+Resets and start-up
+-------------------
+
+Both resets are active low, asserted asynchronously and released through
+their domain's synchronizer. They may be asserted and released in either
+order, and each acts as it does alone.
+
+============= ======================================= ==========================================
+reset         minimum length                          effect
+============= ======================================= ==========================================
+``rst_n``     2 ``clk`` cycles                        drops every warp in flight, holds
+                                                      ``op_ready`` and ``res_valid`` low from
+                                                      assertion, clears the enable bit
+``reg_rst_n`` 4 ``reg_clk`` cycles and at least 12    drops the request to the core, clears the
+              ``clk`` cycles                          acknowledge, STATUS and the write flags
+============= ======================================= ==========================================
+
+Neither reset clears the table SRAMs. After power-up the tables hold no
+defined contents, and the block accepts no warp until software has loaded
+them and set the enable bit: write TABLE_ADDR once, then TABLE_DATA0 to
+TABLE_DATA3 for each of the 256 words, then 1 to CONTROL. Each command is
+acknowledged within 4 ``reg_clk`` plus 12 ``clk`` cycles. After a core reset
+alone the table is kept but the enable bit is cleared, so only the CONTROL
+write is needed. In ``shift`` mode ``test_mode`` passes both reset pins
+straight through their synchronizers.
+
+Estimates from the typical-only SRAM model
+------------------------------------------
+
+``fakeram_256x128`` has a typical view only. It is used at SS and FF with a
+derate of 0.90 early and 1.10 late on its cells, and at 4 mW of power. The
+following figures rest on it and are estimates:
+
+* the SRAM's 218 ps read access, which the tile's ``coef_data`` budget of
+  350 ps is built on, and every path into and out of the SRAMs at SS and FF,
+* the SRAM's 50 ps input hold at FF, which the SRAM clocks' lead of 31.8 to
+  52.1 ps over their feeders covers,
+* the SRAM paths inside the top's three Liberty views,
+* the top's power, the stream current above and the IR drop.
