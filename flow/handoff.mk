@@ -28,6 +28,9 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_LOGS); \
 
 .PHONY: handoff check-handoff
 
+$(STAMP_DIR)/handoff.sha: STAMP_FILES = $(wildcard $(HANDOFF_SCRIPTS)/*) constraints/sfu_tile.sdc $(TOP_SDC) \
+	$(FLOW_TOP_DIR)/parasitics.tcl $(FLOW_TOP_DIR)/final_report.tcl
+
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 check-handoff: $(HANDOFF_READ_BACK)
@@ -55,16 +58,14 @@ $(HANDOFF_TOP)/sfu_top_pin_order.csv: $(TOP_WORK)/sfu_top_pin_order.csv
 	cp $< $@
 
 # routed netlist and parasitics, one corner a session
-$(addprefix $(HANDOFF_TILE)/sfu_tile,.v _slow.spef _fast.spef) &: $(TILE_RESULTS)/6_final.odb \
-		$(HANDOFF_SCRIPTS)/parasitics.tcl
+$(addprefix $(HANDOFF_TILE)/sfu_tile,.v _slow.spef _fast.spef) &: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/handoff.sha
 	mkdir -p $(HANDOFF_TILE)
 	for corner in slow fast; do \
 	  $(call HANDOFF_RUN,$(FLOW_TILE),sfu_tile_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \
 	    HANDOFF_CORNER=$$corner HANDOFF_OUT=$(abspath $(HANDOFF_TILE))); \
 	done
 
-$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(TOP_RESULTS)/6_final.odb \
-		$(HANDOFF_SCRIPTS)/parasitics.tcl $(FLOW_TOP_DIR)/parasitics.tcl $(FLOW_TOP_DIR)/final_report.tcl
+$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(TOP_RESULTS)/6_final.odb $(STAMP_DIR)/handoff.sha
 	mkdir -p $(HANDOFF_TOP)
 	for corner in slow fast; do \
 	  $(call HANDOFF_RUN,$(FLOW_TOP),sfu_top_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \
@@ -73,12 +74,12 @@ $(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(TOP_RESULTS)/6
 
 # constraints of each mode, resolved against the routed layout
 $(HANDOFF_TILE)/sfu_tile_%.sdc: $(HANDOFF_TILE)/sfu_tile_slow.spef $(HANDOFF_TILE)/sfu_tile_fast.spef \
-		constraints/sfu_tile.sdc $(HANDOFF_SCRIPTS)/constraints.tcl
+		$(STAMP_DIR)/handoff.sha
 	$(call HANDOFF_RUN,$(FLOW_TILE),sfu_tile_constraints_$*,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl \
 	  SIGNOFF_MODE=$* HANDOFF_OUT=$(abspath $(HANDOFF_TILE)))
 
 $(HANDOFF_TOP)/sfu_top_%.sdc: $(HANDOFF_TOP)/sfu_top_slow.spef $(HANDOFF_TOP)/sfu_top_fast.spef \
-		$(HANDOFF_TILE)/sfu_tile_slow.lib $(HANDOFF_TILE)/sfu_tile_fast.lib $(TOP_SDC) $(HANDOFF_SCRIPTS)/constraints.tcl
+		$(HANDOFF_TILE)/sfu_tile_slow.lib $(HANDOFF_TILE)/sfu_tile_fast.lib $(STAMP_DIR)/handoff.sha
 	$(call HANDOFF_RUN,$(FLOW_TOP),sfu_top_constraints_$*,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl \
 	  $(HANDOFF_TILE_VIEWS) SIGNOFF_MODE=$* HANDOFF_OUT=$(abspath $(HANDOFF_TOP)))
 
@@ -86,14 +87,14 @@ $(HANDOFF_TOP)/sfu_top_%.sdc: $(HANDOFF_TOP)/sfu_top_slow.spef $(HANDOFF_TOP)/sf
 # netlist and the parasitics of both corners. A log is kept only for a pass.
 HANDOFF_READ_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SCRIPTS=$(HANDOFF_SCRIPTS)
 
-$(HANDOFF_LOGS)/read_back_sfu_tile_%.log: $(HANDOFF_TILE_FILES) $(HANDOFF_SCRIPTS)/read_back.tcl
+$(HANDOFF_LOGS)/read_back_sfu_tile_%.log: $(HANDOFF_TILE_FILES) $(STAMP_DIR)/handoff.sha
 	mkdir -p $(@D)
 	env $(HANDOFF_READ_ENV) DESIGN=sfu_tile HANDOFF_FOLDER=$(HANDOFF_TILE) SIGNOFF_MODE=$* \
 	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_back.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep "^read back" $@
 
-$(HANDOFF_LOGS)/read_back_sfu_top_%.log: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_SCRIPTS)/read_back.tcl
+$(HANDOFF_LOGS)/read_back_sfu_top_%.log: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(STAMP_DIR)/handoff.sha
 	mkdir -p $(@D)
 	env $(HANDOFF_READ_ENV) DESIGN=sfu_top HANDOFF_FOLDER=$(HANDOFF_TOP) SIGNOFF_MODE=$* \
 	  MACRO_LIBS_SLOW="$(HANDOFF_TILE)/sfu_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" \
@@ -103,7 +104,7 @@ $(HANDOFF_LOGS)/read_back_sfu_top_%.log: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FIL
 	grep "^read back" $@
 
 # file list with sizes and checksums, and the run that the files come from
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK) $(HANDOFF_SCRIPTS)/manifest.sh
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK) $(STAMP_DIR)/handoff.sha
 	sh $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF_DIR) sfu_tile=$(TILE_RESULTS)/6_final.odb \
 	  sfu_top=$(TOP_RESULTS)/6_final.odb > $@.part
 	mv $@.part $@
