@@ -34,3 +34,10 @@ is global placement's density overflow, the top's that of a trial global
 route. Area is cell area where it says cells, and the die's area, tiles and
 SRAMs included, where it says die. The sign-off figures of each level are also
 in ``signoff.csv``, which ``signoff run --record`` writes.
+
+Continuous integration
+----------------------
+
+``.ci/run`` (``make test``) took 1,172 s (19.5 minutes) on a clean clone of
+commit ``d03c8e0`` with an empty home folder and an empty ``build/``, at four
+threads. The landing of the previous state took 941 s.
