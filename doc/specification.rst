@@ -380,6 +380,37 @@ points that stand for the SM grid's bumps, one per rail every 50 um on the M9
 straps in rows 50 um apart, the two rails offset by 25 um
 (``signoff/sfu_top.sources.toml``, written by ``make feed-points``).
 
+The top's grid is sized for the workload's sustained stream, 129 mW at 0.7 V,
+or 185 mA on each rail. The eight tiles draw 80 mA of it through their M6 pins,
+the eight SRAMs 81 mA through their M4 pins, and the top's own cells 23 mA,
+densest in the IN and OUT register rows along the south edge. Each bump then
+feeds about 5 mA into its 50 um square, and the top's 1.8% is 12.6 mV.
+
+A mesh of straps of width w at a pitch p for each rail has a sheet resistance
+of 0.40 ohm x p / w on M8 and M9, and a bump's current I spreads through it
+with a drop of about I x Rs / 2 pi x ln(50 um / w). Straps of 1.6 um at
+10.8 um (2.7 ohm a square) lose about 7 mV that way, over half of the share.
+At the deck's widest strap, 2 um, and 6 um between straps of one rail (two
+rails with the 1 um spacing of wide metal between them), the sheet falls to
+1.2 ohm a square and the drop to about 3 mV. The rails, 18 nm wide on M1 and
+M2 (28 ohm/um together), carry each cell's current along the row to the next
+M5 strap of their net, and each M2 to M5 stack (3, 2 and 2 cuts, about
+20 ohm) carries the current of one rail segment. A strap pitch of 2.7 um on
+M5 quarters the rail's drop and halves each stack's current against 5.4 um.
+
+===== ======== =========== ==========================================
+layer width    pitch       joined to
+===== ======== =========== ==========================================
+M1/M2 0.018 um 0.54 um     M5 at every crossing
+M5    0.12 um  2.7 um      M6, the SRAMs' M4 pins
+M6    0.288 um 5.4 um      M7
+M7    0.544 um 10.8 um     M8, the tiles' M6 pins (cut pitch 0.078 um)
+M8    2.0 um   6.0 um      M9 (cut pitch 0.114 um)
+M9    2.0 um   6.0 um      the bumps
+===== ======== =========== ==========================================
+
+Pitches are for each rail, and VDD and VSS straps alternate.
+
 RTL freeze
 ----------
 
