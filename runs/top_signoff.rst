@@ -110,3 +110,74 @@ draws them; the other windows were not checked in this run. Not run here:
 the top's sign-off with the tiles flat (the project's flat
 timing covers that, ``make own-flat-timing``: +21.7 ps setup at SS, +8.1 ps
 hold at FF, +10.1 ps hold in shift mode).
+
+Power on the stream
+-------------------
+
+The limits take power from the workload's sustained stream alone
+(``stream_start_ns`` to ``stream_end_ns``). With each tile counted at its own
+stream power, 7.046 mW (``power.macro_mw.sfu_tile`` in a copy of
+``signoff/sfu_top.toml`` that points at the tile's routed views), the top
+draws 129.2 mW, against 65.2 mW over the whole run, and the grid of the
+sign-off above dropped 1.75% on VSS and 1.62% on VDD against the top's 1.8%
+(``build/signoff/sfu_top.stream2``).
+
+The drop map of that run had a floor of 5 to 6 mV over the whole die, with
+11 to 12 mV on VSS west of the first VSS bump (x = 48.3 um) and 9 to 11 mV on
+VDD under the IN and OUT register rows (y below 20 um). Its current files
+show the upper vias as no cause: each tile pin meets the M7 straps in 90
+arrays of 28 V6 cuts a rail (about 0.03 mV at 10 mA), and the M7 to M8 and
+M8 to M9 arrays hold 147 and 196 cuts. The grid was then rebuilt on the
+placed database and solved with ``analyze_power_grid`` at the stream run's
+instance powers, fed at the same bumps, with one group of layers made ideal
+at a time. On that estimate (13.4 mV VDD, 12.4 mV VSS for the old grid) ideal M8 and M9 removed 5 mV, ideal M5 and M6 3 mV, ideal M7 with its
+vias 2.5 mV and ideal V2 to V5 1 mV. The M8 and M9 mesh, at 2.7 ohm a square
+for each rail, was the largest single part, and the rails with their M2 to
+M5 stacks under the dense register rows the next.
+
+The candidates were solved the same way on the global-route database, which
+reads the old grid 0.3% above sign-off on VDD and 0.1% above on VSS.
+
+============================================ ============ ============
+grid, estimated at global route              VDD          VSS
+============================================ ============ ============
+old grid                                     1.93%        1.83%
+M8 and M9 at 2.0 um, 6.0 um pitch            1.48%        1.55%
+and M7 at 5.4 um pitch                       1.42%        1.48%
+and M5 at 0.312 um                           1.17%        1.31%
+M8, M9 as above, M5 at 0.12 um, 2.7 um pitch 0.80%        1.11%
+============================================ ============ ============
+
+The last grid was taken (``flow/sfu_top/pdn.tcl``, derived in the
+specification's Power section). M7 stays at 10.8 um, since halving its pitch
+gained 0.06% and M7 is the top routing layer. The feed points were written
+again on the new M9 straps (``make feed-points``), with the same rule.
+
+====================================== =================== ===================
+figure                                 old grid            new grid
+====================================== =================== ===================
+power, stream                          129.2 mW            129.2 mW
+static drop, VSS                       1.75% (12.3 mV)     1.00% (6.97 mV)
+worst VSS point                        (13.9, 8.6)         (13.9, 8.6)
+static drop, VDD                       1.62% (11.3 mV)     0.65% (4.57 mV)
+worst VDD point                        (253.5, 8.9)        (313.6, 28.4)
+edges over adjusted capacity, GRT      9                   3
+global route setup (SS) / hold (FF)    +17.2 / +9.8 ps     +4.4 / +9.7 ps
+final setup (SS) / hold (FF), flow     +20.9 / +8.1 ps     +11.1 / +7.9 ps
+router violations                      0                   0
+hold buffers                           12,622              11,807
+====================================== =================== ===================
+
+The new grid's figures are from ``make finish-top`` on the tile's routed
+views and from ``signoff run ... --only power,ir --out build/signoff/top_ir``
+on that layout::
+
+  PASS  power        4 of 4 items passed, 324 s
+  PASS  ir           2 of 2 items passed, 722 s
+        note: static, with ideal supplies: VDD at the 40 points of
+        power.sources; VSS at the 36 points of power.sources
+
+Every global-route edge over its adjusted capacity still has free tracks,
+and none is short of tracks. VSS still peaks along the west edge, 47 um from
+its first bump. The old grid's global-route figures are from the same flow on
+the same netlist.
