@@ -390,8 +390,8 @@ A mesh of straps of width w at a pitch p for each rail has a sheet resistance
 of 0.40 ohm x p / w on M8 and M9, and a bump's current I spreads through it
 with a drop of about I x Rs / 2 pi x ln(50 um / w). Straps of 1.6 um at
 10.8 um (2.7 ohm a square) lose about 7 mV that way, over half of the share.
-At the deck's widest strap, 2 um, and 6 um between straps of one rail (two
-rails with the 1 um spacing of wide metal between them), the sheet falls to
+With the deck's widest strap, 2 um, at a pitch of 6 um for each rail (the
+two rails with the 1 um spacing of wide metal between them), the sheet falls to
 1.2 ohm a square and the drop to about 3 mV. The rails, 18 nm wide on M1 and
 M2 (28 ohm/um together), carry each cell's current along the row to the next
 M5 strap of their net, and each M2 to M5 stack (3, 2 and 2 cuts, about
