@@ -164,6 +164,7 @@ worst VDD point                        (253.5, 8.9)        (313.6, 28.4)
 edges over adjusted capacity, GRT      9                   3
 global route setup (SS) / hold (FF)    +17.2 / +9.8 ps     +4.4 / +9.7 ps
 final setup (SS) / hold (FF), flow     +20.9 / +8.1 ps     +11.1 / +7.9 ps
+sign-off setup (SS) / hold (FF)        +31.8 / +8.2 ps     +20.3 / +7.9 ps
 router violations                      0                   0
 hold buffers                           12,622              11,807
 ====================================== =================== ===================
@@ -176,6 +177,19 @@ on that layout::
   PASS  ir           2 of 2 items passed, 722 s
         note: static, with ideal supplies: VDD at the 40 points of
         power.sources; VSS at the 36 points of power.sources
+
+and ``--only slack,electrical,grid,routing --out build/signoff/top_timing``::
+
+  PASS  grid         7 of 7 items passed, 293 s
+  PASS  electrical   13 of 13 items passed, 542 s
+  PASS  slack        42 of 42 items passed, 543 s
+  PASS  routing      6 of 6 items passed, 883 s
+  figures: setup_slack_ns=0.020261 hold_slack_ns=0.007909
+
+The old grid's sign-off slack is that of the whole run above. Not run on the
+new layout: drc, lvs, antenna and the other checks of a whole run. The wider
+M8 and M9 straps stand at the deck's maximum width of 2 um and its 1 um
+spacing of wide metal, which only the drc check would confirm.
 
 Every global-route edge over its adjusted capacity still has free tracks,
 and none is short of tracks. VSS still peaks along the west edge, 47 um from
