@@ -64,8 +64,8 @@ TILE_DEFS = for stage in $(TILE_RESULTS)/$(1)*.odb; do \
 	done
 
 TILE_PLACE_INPUTS = $(SYNTH_DIR)/sfu_tile/sfu_tile.v constraints/sfu_tile.sdc \
-	$(addprefix flow/sfu_tile/,floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
-	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl place_checks.tcl)
+	$(addprefix flow/sfu_tile/,config.mk floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
+	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl place_checks.tcl clone_registers.tcl)
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_PLACE_INPUTS)
 	$(MAKE) place-tile

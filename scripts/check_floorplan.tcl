@@ -252,10 +252,14 @@ if {$design eq "sfu_top" && [llength $tiles]} {
 
 # scan
 # Every flop is a scan flop on one chain from a scan_in to its scan_out,
-# except the reset synchronizers' flops and the first stages of the two-flop
+# except the reset synchronizers' flops, the first stages of the two-flop
 # synchronizers, whose scan input is tied to their data input and so may share
-# a net with the chain. At the top, chain 2t+k passes through tile t's
-# chain k.
+# a net with the chain, and the clones of steering registers, which share
+# every input net with their original. At the top, chain 2t+k passes through
+# tile t's chain k.
+proc off_chain {inst} {
+  regexp {reset_sync\.|_sync\.first_q|_clone_\d+$} [$inst getName]
+}
 proc readers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -265,7 +269,7 @@ proc readers {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    set exempt [regexp {reset_sync\.|_sync\.first_q} [$inst getName]]
+    set exempt [off_chain $inst]
     if {([string match SDFH* $master] && $pin eq "SI" && !$exempt) || ($master eq "sfu_tile" && [string match scan_in* $pin])} {
       lappend found $iterm
     } elseif {[regexp {^(BUF|INV)} $master]} {
@@ -302,10 +306,22 @@ set scan_flops 0
 set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set exempt [regexp {reset_sync\.|_sync\.first_q} [$inst getName]]
+  set exempt [off_chain $inst]
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
     incr kept $exempt
+    if {[regexp {^(.*)_clone_\d+$} [$inst getName] -> original_name]} {
+      set original [$block findInst $original_name]
+      if {$original eq "NULL" || ![string match SDFH* [[$original getMaster] getName]]} {
+        fault "clone [$inst getName] has no scan flop for original"
+      } else {
+        foreach pin {CLK D SE SI} {
+          if {[[$inst findITerm $pin] getNet] ne [[$original findITerm $pin] getNet]} {
+            fault "clone [$inst getName] has another $pin net than $original_name"
+          }
+        }
+      }
+    }
   } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && !$exempt} {
     fault "flop [$inst getName] is a [$master getName], not a scan flop"
   }

@@ -28,6 +28,14 @@ export PDN_TCL = $(PROJECT_HOME)/flow/sfu_tile/pdn.tcl
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_place.tcl
+# Steering registers that placed timing may clone: the class bits of each
+# operand group, the valid bit, the table-half selects and the lane and
+# transcendental stage bits.
+export CLONE_REGISTERS = ^t1_interp ^t1_valid ^t1_half ^t[2-5]_lane ^t[2-5]_trans ^t[67]_format
+export CLONE_MIN_LOADS = 4
+export CLONE_MAX_LOADS = 32
+export CLONE_SLACK_WINDOW = 25
+export CLONE_CLUSTER_GAP = 15
 
 # clock tree
 # The SDC is read again after the tree is built, so that port budgets count

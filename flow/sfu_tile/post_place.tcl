@@ -26,3 +26,4 @@ foreach stage [lsort -integer [dict keys $stage_pins]] {
   report_checks -path_delay max -to [dict get $stage_pins $stage] -group_path_count 1 >> $report
 }
 close $channel
+source [file dirname [info script]]/../common/clone_registers.tcl
