@@ -254,11 +254,26 @@ if {$design eq "sfu_top" && [llength $tiles]} {
 # Every flop is a scan flop on one chain from a scan_in to its scan_out,
 # except the reset synchronizers' flops, the first stages of the two-flop
 # synchronizers, whose scan input is tied to their data input and so may share
-# a net with the chain, and the clones of steering registers, which share
-# every input net with their original. At the top, chain 2t+k passes through
-# tile t's chain k.
+# a net with the chain, and the layout's copies of steering registers
+# (_copyN), which share every input net with their original, buffers aside.
+# At the top, chain 2t+k passes through tile t's chain k.
+proc behind_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 proc off_chain {inst} {
-  regexp {reset_sync\.|_sync\.first_q|_clone_\d+$} [$inst getName]
+  regexp {reset_sync\.|_sync\.first_q|_copy\d+(\$|$)} [$inst getName]
 }
 proc readers {net} {
   set found {}
@@ -310,14 +325,15 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
     incr kept $exempt
-    if {[regexp {^(.*)_clone_\d+$} [$inst getName] -> original_name]} {
+    if {[regexp {^([^$]*)_copy\d+(\$.*)?$} [$inst getName] -> stem suffix]} {
+      set original_name $stem$suffix
       set original [$block findInst $original_name]
       if {$original eq "NULL" || ![string match SDFH* [[$original getMaster] getName]]} {
-        fault "clone [$inst getName] has no scan flop for original"
+        fault "copy [$inst getName] has no scan flop for original"
       } else {
         foreach pin {CLK D SE SI} {
-          if {[[$inst findITerm $pin] getNet] ne [[$original findITerm $pin] getNet]} {
-            fault "clone [$inst getName] has another $pin net than $original_name"
+          if {[behind_buffers [[$inst findITerm $pin] getNet]] ne [behind_buffers [[$original findITerm $pin] getNet]]} {
+            fault "copy [$inst getName] has another $pin net than $original_name"
           }
         }
       }

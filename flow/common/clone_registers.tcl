@@ -280,15 +280,12 @@ foreach register $registers {
   }
 }
 
-# clones
-# Each clone is the original's master on the original's D, CLK, SE and SI
-# nets, so it holds the same value in function and scan modes alike. QN is
-# the inverted output on both, so the sinks keep their polarity.
-set cloned {}
+# buffer trees
+# Every tree comes down before the first clone is made, since a scan link
+# behind one of these buffers may be the scan-in net of another register.
 foreach plan $plans {
   lassign $plan register buffers fixed groups
   set net [[$register findITerm QN] getNet]
-
   foreach iterm [concat $fixed {*}$groups] {
     if {[$iterm getNet] ne $net} {
       $iterm disconnect
@@ -302,6 +299,15 @@ foreach plan $plans {
       odb::dbNet_destroy $output
     }
   }
+}
+
+# clones
+# Each clone is the original's master on the original's D, CLK, SE and SI
+# nets, so it holds the same value in function and scan modes alike. QN is
+# the inverted output on both, so the sinks keep their polarity.
+set cloned {}
+foreach plan $plans {
+  lassign $plan register buffers fixed groups
 
   # the original keeps the group nearest to it
   set box [$register getBBox]
@@ -327,7 +333,8 @@ foreach plan $plans {
       continue
     }
     incr number
-    set name "[$register getName]_clone_$number"
+    regexp {^([^$]*)(.*)$} [$register getName] -> stem suffix
+    set name "${stem}_copy$number$suffix"
     set clone [odb::dbInst_create $block [$register getMaster] $name]
     foreach iterm [$register getITerms] {
       set pin [[$iterm getMTerm] getName]
