@@ -46,6 +46,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_TOP_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_TOP_DIR)/post_place.tcl
+# Steering registers that placed timing may clone: the issue logic's slot,
+# class and valid copies and its quarter counter, and each feeder's opcode
+# class, tile class and tile valid registers.
+export CLONE_REGISTERS = ^u_issue\.slot_ ^u_issue\.(ready|active|interp|quarter|grant|command_slot)_q \
+	^u_issue\.warp_(valid|interp)_q ^u_issue\.(group|lane)_(interp|transcendental)_q \
+	^u_feeder_[0-7]\.in_(reciprocal|root|logarithm|exponential|sine|cosine|reserved)_q \
+	^u_feeder_[0-7]\.tile_(valid|interp)_q ^u_collector\.valid_q
+export CLONE_MIN_LOADS = 4
+export CLONE_MAX_LOADS = 32
+export CLONE_SLACK_WINDOW = 25
+export CLONE_CLUSTER_GAP = 15
 
 # clock tree
 # The trunk, the balanced branches and the taps are placed by hand before the

@@ -88,6 +88,8 @@ TOP_STALE = for script in $(2); do \
 	  if [ $$script -nt $(TOP_RESULTS)/$(1).odb ]; then rm -f $(TOP_RESULTS)/$(1).odb; fi; \
 	done
 TOP_PLACE_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl scan_stitch.tcl)
+TOP_DETAIL_PLACE_SCRIPTS = $(FLOW_TOP_DIR)/config.mk $(FLOW_TOP_DIR)/post_place.tcl \
+	$(FLOW_TOP_DIR)/../common/clone_registers.tcl
 TOP_CTS_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
 	sram_clocks.tcl post_cts.tcl parasitics.tcl)
 
@@ -112,6 +114,7 @@ floorplan-top: $(TOP_INPUTS)
 
 place-top: floorplan-top
 	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
+	$(call TOP_STALE,3_5_place_dp,$(TOP_DETAIL_PLACE_SCRIPTS))
 	$(FLOW_TOP) place
 	$(call TOP_DEFS,3_)
 	$(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
@@ -127,6 +130,7 @@ place-top: floorplan-top
 # builds a missing placement itself, without place-top's checks.
 cts-top: $(TOP_INPUTS)
 	$(call TOP_STALE,3_3_place_gp,$(TOP_PLACE_SCRIPTS))
+	$(call TOP_STALE,3_5_place_dp,$(TOP_DETAIL_PLACE_SCRIPTS))
 	$(call TOP_STALE,4_1_cts,$(TOP_CTS_SCRIPTS))
 	$(FLOW_TOP) cts
 	$(call TOP_DEFS,[34]_)
