@@ -38,12 +38,33 @@ esac
 # A register that the synthesis did not write points to a layout of an older
 # RTL, which ends as a difference or as no answer, so it is named first.
 grep -v '^#' "$stages/ladder.txt" | awk -F'\t' '$2 == "kept" { print $3 }' | sort > "$work/layout/registers.synthesis"
-sed -n -E 's/^ *(DFF|SDF)[A-Za-z0-9_]+ \\?([^ ]+) .*/\2/p' "$netlist" | sort > "$work/layout/registers.netlist"
+sed -n -E 's/^ *(DFF|SDF)[A-Za-z0-9_]+ \\?([^ ]+) .*/\2/p' "$netlist" | sort > "$work/layout/all.netlist"
+grep -v -E '_copy[0-9]+(\$|$)' "$work/layout/all.netlist" > "$work/layout/registers.netlist" || true
+grep -E '_copy[0-9]+(\$|$)' "$work/layout/all.netlist" > "$work/layout/copies.netlist" || true
 if ! cmp -s "$work/layout/registers.synthesis" "$work/layout/registers.netlist"; then
   echo "warning: the registers of $2 differ from the synthesis in $stages;" \
     "$(comm -13 "$work/layout/registers.synthesis" "$work/layout/registers.netlist" | wc -l) only in the netlist," \
     "$(comm -23 "$work/layout/registers.synthesis" "$work/layout/registers.netlist" | wc -l) only in the synthesis:" \
     "$(comm -3 "$work/layout/registers.synthesis" "$work/layout/registers.netlist" | head -4 | tr -d '\t' | tr '\n' ' ')"
+fi
+
+# The layout's copies of a register (_copyN) go into the hints beside their
+# original. A copy powers up apart from its original, so such a netlist is
+# compared from the reset (RESET, rst_n unless set) rather than from power-up.
+mode=replace
+for copy in $(cat "$work/layout/copies.netlist"); do
+  original=$(printf '%s\n' "$copy" | sed -E 's/_copy[0-9]+(\$|$)/\1/')
+  line=$(awk -F'\t' -v original="$original" -v copy="$copy" \
+    '$2 == "kept" && $3 == original { print $1 "\tcopied\t" copy "\t" $4 "\t" $5 "\tcopy of " original }' "$stages/ladder.txt")
+  if [ -z "$line" ]; then
+    echo "error: $copy is a copy of $original, which the synthesis did not keep"
+    exit 1
+  fi
+  printf '%s\n' "$line" >> "$work/net/stages/ladder.txt"
+  mode=reset
+done
+if [ "$mode" = reset ]; then
+  echo "$(wc -l < "$work/layout/copies.netlist") register copies of the layout, compared from ${RESET:-rst_n} low for 2 cycles"
 fi
 
 # A netlist of the layout is compared with scan_en at 0 and without
@@ -95,7 +116,7 @@ input_paths:
 verilog_design1_top: '$design'
 verilog_design2_top: '$design'
 liberty_files: ['$lib_list']
-mode: replace
+mode: $mode
 golden_x: free
 coarse_cells: true
 clock: ['clk']
@@ -105,6 +126,13 @@ budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+if [ "$mode" = reset ]; then
+  cat >> "$work/job.yaml" <<EOF
+reset: {${RESET:-rst_n}: 0}
+reset_cycles: 2
+unset_registers: chosen_after_reset
+EOF
+fi
 if [ "$scan" = scan ]; then
   cat >> "$work/job.yaml" <<EOF
 constants: {scan_en: 0}
