@@ -132,3 +132,13 @@ check-floorplan-tile: $(TILE_WORK)/placed.def
 # constraints and taps of the placed tile
 early-tile: $(TILE_WORK)/placed.def
 	signoff run signoff/sfu_tile.toml --early $(TILE_WORK)/placed.def --out build/signoff/sfu_tile.early
+
+# a trial layout of the placed tile with a few register copies, for their proof
+TILE_COPIES = $(abspath $(TILE_WORK))/copies
+
+$(TILE_COPIES)/placed.def: $(TILE_RESULTS)/3_place.odb flow/sfu_tile/copies_trial.tcl flow/common/clone_registers.tcl
+	mkdir -p $(TILE_COPIES)
+	$(FLOW_TILE) run RUN_SCRIPT=$(abspath flow/sfu_tile/copies_trial.tcl) RUN_LOG_NAME_STEM=copies_trial \
+	  REPORTS_DIR=$(TILE_COPIES) COPIES_DEF=$@ CLONE_CLUSTER_GAP=3 CLONE_MIN_LOADS=2 > $(TILE_COPIES)/trial.log 2>&1 || \
+	  { tail -5 $(TILE_COPIES)/trial.log; exit 1; }
+	grep '_copy' $(TILE_COPIES)/clone_tile.rpt

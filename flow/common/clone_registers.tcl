@@ -342,7 +342,7 @@ foreach plan $plans {
         [$clone findITerm $pin] connect [$iterm getNet]
       }
     }
-    set clone_net [odb::dbNet_create $block $name]
+    set clone_net [odb::dbNet_create $block "${stem}_copy${number}_qn"]
     [$clone findITerm QN] connect $clone_net
     foreach iterm $group {
       $iterm disconnect
