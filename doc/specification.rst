@@ -286,6 +286,51 @@ serving lanes 4t to 4t+3 from west to east.
   scan chains are on the west edge. The north and east edges carry no pins.
 * Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
+Steering-register cloning
+-------------------------
+
+The opcode-class, quarter-select, half-select and valid registers that steer
+the lane muxes are cloned by location after detailed placement, at both
+levels, by ``flow/common/clone_registers.tcl``. The RTL's own copies (the
+issue logic's slot copies, the feeder's class copy for each word and the
+tile's class bit for each operand group) share the loads by function. The
+stage shares them by place. Each level names its steering registers by
+instance-name patterns (``CLONE_REGISTERS`` in its ``config.mk``).
+
+For each register the stage reads its sinks, which are the input pins behind
+its buffer tree, the box that they span and the worst setup slack through its
+output, from placed parasitics and the level's SDC. A register is split when
+one of the following holds:
+
+* its sinks number more than 32;
+* its sinks fall into two groups whose centres lie at least 15 um and twice
+  the wider group's radius apart, with at least 4 sinks in each;
+* its slack is within 25 ps of the stage's worst slack and it has at least 8
+  sinks spread over 15 um or more.
+
+The sinks are split by two-means clustering where they lie apart and by
+bisection at the median of the longer side while a group holds more than 32.
+The buffer tree of a split register is removed, the original keeps the group
+nearest to it, and each other group gets a clone at its centroid. Slew and
+capacitance are then repaired and the placement legalized. A register without
+a reason to split is left as it is, and the report gives its figures.
+
+A clone is the original's cell on the original's D, CLK, SE and SI nets, so it
+holds the same value in function and shift modes. Its QN drives the same
+inverted sense as the original's, so no sink changes polarity. The scan chain
+runs through the original alone, and the floorplan check holds every clone
+(``_copyN``) off the chains and to its original's input nets. Registers
+behind a clock gate have no reset and are never cloned, since a clone would
+differ from its original until the gate first opens. The report of each level
+(``clone_tile.rpt``, ``clone_top.rpt`` in the level's reports folder) lists
+every steering register before the stage and every copy after it.
+
+A copy powers up apart from its original, so a layout that holds copies is
+proved equal to the RTL from reset (``rst_n`` low for two cycles) rather than
+from power-up, with each copy named beside its original in the proof's hints.
+A layout without copies is still proved from power-up.
+
+
 Clocking
 --------
 

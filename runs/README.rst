@@ -23,6 +23,8 @@ tile sign-off 04:00      sign-off      +115.0   --        +8.9     --        0  
 top route 03:55          GDS           +25.2    0         +6.9     0         0     59,599 die   ``top_signoff.rst``
 top route 05:55          GDS           +20.9    0         +8.1     0         0     59,732 die   ``top_signoff.rst``
 top sign-off 06:00       sign-off      +31.8    --        +8.2     --        0     59,732 die   ``top_signoff.rst``
+tile cloning 10:38       detail place  +14.1    --        --       --        --    --           ``cloning.rst``
+top cloning 10:54        detail place  -1,541.2 --        --       --        --    --           ``cloning.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by
