@@ -75,4 +75,5 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi
 
 # what CI runs on every landing
-test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault
+test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault \
+	equivalence-tile-copies equivalence-tile-copies-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault
