@@ -90,6 +90,8 @@ $(STAMP_DIR)/top-floorplan.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,confi
 	$(FLOW_TOP_DIR)/../common/scan_swap.tcl
 $(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl \
 	scan_stitch.tcl resize.tcl report_place.tcl check_place.tcl picture.tcl)
+$(STAMP_DIR)/top-detail-place.sha: STAMP_FILES = $(FLOW_TOP_DIR)/config.mk $(FLOW_TOP_DIR)/post_place.tcl \
+	$(FLOW_TOP_DIR)/../common/clone_registers.tcl
 $(STAMP_DIR)/top-cts.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
 	sram_clocks.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl)
 $(STAMP_DIR)/top-final.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,final_report.tcl picture.tcl)
@@ -115,8 +117,9 @@ floorplan-top: $(TOP_INPUTS) $(STAMP_DIR)/top-floorplan.sha
 	done
 	cp $(TOP_RESULTS)/2_floorplan.def $(TOP_WORK)/floorplan.def
 
-place-top: floorplan-top $(STAMP_DIR)/top-place.sha
+place-top: floorplan-top $(STAMP_DIR)/top-place.sha $(STAMP_DIR)/top-detail-place.sha
 	$(call TOP_STALE,3_3_place_gp,top-place)
+	$(call TOP_STALE,3_5_place_dp,top-detail-place)
 	$(FLOW_TOP) place
 	$(call TOP_DEFS,3_)
 	$(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
@@ -130,9 +133,10 @@ place-top: floorplan-top $(STAMP_DIR)/top-place.sha
 # Each later stage starts from the database that the one before it saved, so
 # a change reruns only from the stage that it touches. The clock-tree stage
 # builds a missing placement itself, without place-top's checks.
-cts-top: $(TOP_INPUTS) $(STAMP_DIR)/top-floorplan.sha $(STAMP_DIR)/top-place.sha $(STAMP_DIR)/top-cts.sha
+cts-top: $(TOP_INPUTS) $(STAMP_DIR)/top-floorplan.sha $(STAMP_DIR)/top-place.sha $(STAMP_DIR)/top-detail-place.sha $(STAMP_DIR)/top-cts.sha
 	$(call TOP_STALE,1_synth,top-floorplan)
 	$(call TOP_STALE,3_3_place_gp,top-place)
+	$(call TOP_STALE,3_5_place_dp,top-detail-place)
 	$(call TOP_STALE,4_1_cts,top-cts)
 	$(FLOW_TOP) cts
 	$(call TOP_DEFS,[34]_)
