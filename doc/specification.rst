@@ -224,10 +224,12 @@ T2    half select, dx * dx and c1 * dx in carry-save  MA * x and MB * y in carry
                                                       for x+1 and y+1, Emax and shift amounts
 T3    carry-propagate adds                           carry-propagate adds, alignment shifts
 T4    c2 * sq and c1 * dx in one carry-save tree      the three-term sum of each pixel
-T5    polynomial sum, clamp and limit                magnitude and sign
-T6    log2 addition and absolute value               lane 0 takes the evaluator's or its own
-T7    leading-one detect, normalisation              same
-T8    rounding, range and special results            same
+T5    polynomial sum                                 sign, ones' complement of a negative sum
+T6    clamp and limit, log2 addition and absolute    increment that completes the magnitude,
+      value                                          then lane 0 takes the evaluator's or its own
+T7    leading-one detect, exponent                   same
+T8    normalisation shift, rounding, range and       same
+      special results
 ===== ============================================== ==========================================
 
 After a transcendental warp ``op_ready`` is low for three cycles, because the

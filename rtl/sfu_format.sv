@@ -28,13 +28,15 @@ module sfu_format #(
 
   logic [5:0]  leading_zeros;
   logic        magnitude_zero;
-  logic [52:0] normalized;
-  logic [23:0] t7_fraction;
+  logic [51:0] t7_magnitude;
+  logic [5:0]  t7_shift;
   logic [10:0] t7_exponent;
   logic        t7_sign;
   logic [1:0]  t7_special;
   logic        t7_zero;
 
+  logic [51:0] normalized;
+  logic [23:0] fraction;
   logic [23:0] rounded;
   logic [10:0] exponent;
   logic [31:0] packed_result;
@@ -58,25 +60,28 @@ module sfu_format #(
     assign base_extended = 11'(t6_base);
   end
 
-  // t7: leading-one detect and normalisation
+  // t7: leading-one detect and exponent
   sfu_format_count u_count (
     .value({t6_magnitude, 11'd0}),
     .count(leading_zeros),
     .zero(magnitude_zero)
   );
 
-  assign normalized = t6_magnitude << leading_zeros;
-
+  // The leading one itself is never kept, so bit 52 is left out.
   always_ff @(posedge t7_clk) begin
-    t7_fraction <= normalized[51:28];
+    t7_magnitude <= t6_magnitude[51:0];
+    t7_shift <= leading_zeros;
     t7_exponent <= base_extended - 11'(leading_zeros);
     t7_sign <= t6_sign;
     t7_special <= t6_special;
     t7_zero <= magnitude_zero;
   end
 
-  // t8: round half up on the bit below the fraction, then range and specials
-  assign rounded = {1'b0, t7_fraction[23:1]} + 24'(t7_fraction[0]);
+  // t8: normalisation, round half up on the bit below the fraction, then
+  // range and specials
+  assign normalized = t7_magnitude << t7_shift;
+  assign fraction = normalized[51:28];
+  assign rounded = {1'b0, fraction[23:1]} + 24'(fraction[0]);
   assign exponent = t7_exponent + 11'(rounded[23]);
 
   always_comb begin

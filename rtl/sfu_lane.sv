@@ -98,8 +98,8 @@ module sfu_lane (
   logic        t4_special_sign;
 
   logic [52:0] flipped;
-  logic [52:0] absolute;
-  logic [52:0] t5_magnitude;
+  logic [52:0] t5_flipped;
+  logic        t5_negative;
   logic [8:0]  t5_base;
   logic        t5_sign;
   logic [1:0]  t5_special;
@@ -227,19 +227,20 @@ module sfu_lane (
     t4_special_sign <= t3_special_sign;
   end
 
-  // t5: sign and magnitude
+  // t5: sign and ones' complement of a negative sum
   assign flipped[26:0] = t4_total[26:0] ^ {27{t4_negative[0]}};
   assign flipped[52:27] = t4_total[52:27] ^ {26{t4_negative[1]}};
-  assign absolute = flipped + 53'(t4_negative[0]);
 
   always_ff @(posedge t5_clk) begin
-    t5_magnitude <= absolute;
+    t5_flipped <= flipped;
+    t5_negative <= t4_negative[0];
     t5_base <= t4_base;
     t5_sign <= (t4_special == sfu_pkg::SPECIAL_NONE) ? t4_negative[1] ^ t4_c_sign : t4_special_sign;
     t5_special <= t4_special;
   end
 
-  assign magnitude = t5_magnitude;
+  // t6: the carry that completes the magnitude
+  assign magnitude = t5_flipped + 53'(t5_negative);
   assign exponent_base = t5_base;
   assign result_sign = t5_sign;
   assign result_special = t5_special;

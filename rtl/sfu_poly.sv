@@ -58,13 +58,13 @@ module sfu_poly (
   logic [2:0][44:0] terms;
   logic [1:0][44:0] terms_reduced;
   logic [44:0] polynomial;
-  logic [29:0] fraction;
-  logic [29:0] t5_fraction;
+  logic [31:0] t5_polynomial;
   logic [9:0]  t5_offset;
   logic        t5_sign;
   logic [1:0]  t5_special;
   logic [1:0]  t5_log;
 
+  logic [29:0] fraction;
   logic [39:0] log_value;
   logic [38:0] log_magnitude;
   logic [10:0] offset_extended;
@@ -125,7 +125,7 @@ module sfu_poly (
     t4_log <= t3_log;
   end
 
-  // t5: polynomial sum, clamp at zero, limit below 2^30
+  // t5: polynomial sum
   assign terms[0] = {2'b00, t4_c0, 15'd0};
   assign terms[1] = t4_quadratic_sum;
   assign terms[2] = t4_quadratic_carry;
@@ -134,30 +134,30 @@ module sfu_poly (
 
   assign polynomial = terms_reduced[0] + terms_reduced[1];
 
-  always_comb begin
-    if (polynomial[44]) begin
-      fraction = 30'd0;
-    end else if (polynomial[43]) begin
-      fraction = {30{1'b1}};
-    end else begin
-      fraction = polynomial[42:13];
-    end
-  end
-
   always_ff @(posedge t5_clk) begin
-    t5_fraction <= fraction;
+    t5_polynomial <= polynomial[44:13];
     t5_offset <= t4_offset;
     t5_sign <= t4_sign;
     t5_special <= t4_special;
     t5_log <= {2{t4_log}};
   end
 
-  // t6 logic: log2 sum and magnitude
+  // t6: clamp at zero, limit below 2^30, log2 sum and magnitude
+  always_comb begin
+    if (t5_polynomial[31]) begin
+      fraction = 30'd0;
+    end else if (t5_polynomial[30]) begin
+      fraction = {30{1'b1}};
+    end else begin
+      fraction = t5_polynomial[29:0];
+    end
+  end
+
   assign offset_extended = {t5_offset[9], t5_offset};
-  assign log_value = {offset_extended + 11'(t5_fraction[29]), t5_fraction[28:0]};
+  assign log_value = {offset_extended + 11'(fraction[29]), fraction[28:0]};
   assign log_magnitude = log_value[39] ? 39'(-log_value) : log_value[38:0];
 
-  assign magnitude = t5_log[0] ? 53'(log_magnitude) : 53'(t5_fraction);
+  assign magnitude = t5_log[0] ? 53'(log_magnitude) : 53'(fraction);
   assign exponent_base = t5_log[1] ? 11'd150 : offset_extended + 11'd150;
   // A special log2 result (zero or infinity) keeps the sign that the lane brought.
   assign result_sign = (t5_log[1] && t5_special == sfu_pkg::SPECIAL_NONE) ? log_value[39] : t5_sign;

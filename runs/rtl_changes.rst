@@ -66,3 +66,58 @@ The top synthesizes to 22,588 cells, 8,323 of them registers, against
 22,359 cells from the RTL of 22:47 (``trial_synthesis.rst``). The RTL changed
 in several steps between the two, and the difference was not broken down by
 change. The tile's RTL is unchanged, and its netlist (15,974 cells) with it.
+
+Stage balance of the tile
+-------------------------
+
+The tile passed stage balance only with timing repair held 90 ps short of
+the period on every stage. With an ordinary repair margin of 10 ps the
+routed tile failed (``make own-stage-balance``, layout of 09:25):
+
+::
+
+  T5           312      31.7     906.3  u_poly.t5_fraction[10]$_DFF_P_/D
+  T6           266      91.1     846.9  u_format_shared.t6_magnitude[32]$_DFF_P_/D
+  T7           160      61.0     877.0  g_format[1].u_format.t7_exponent[8]$_DFF_P_/D
+  T8           128     124.1     813.9  u_format_shared.t8_result[8]$_DFF_P_/D
+  T8 needs 813.9 ps, 92.4 ps less than the slowest stage
+
+T6 and T8 held less logic than repair ever had to work on, so their paths
+kept the small, slow cells that synthesis chose for area, and their figures
+followed the placement rather than the logic (``tile_signoff.rst``). Logic
+was moved into both, so that their paths are built to the period like those
+of the other stages:
+
+================ ============================================ ============================================
+stage            before                                       after
+================ ============================================ ============================================
+T5, evaluator    polynomial sum, clamp and limit              polynomial sum
+T5, lanes        magnitude by flip and increment              ones' complement (flip) and the carry bit
+T6, evaluator    log2 addition, absolute value                clamp and limit, log2 addition, absolute
+                                                              value
+T6, lanes        lane 0 takes the evaluator's or its own      increment that completes the magnitude,
+                                                              then lane 0's choice
+T7, formatters   leading-one detect, normalisation shift,     leading-one detect, exponent; the
+                 exponent                                     magnitude and shift count are kept
+T8, formatters   rounding, range and special results          normalisation shift, rounding, range and
+                                                              special results
+================ ============================================ ============================================
+
+Every moved register keeps its stage's prefix (``t5_flipped``,
+``t5_negative``, ``t5_polynomial``, ``t7_magnitude``, ``t7_shift``). The
+latency stays 14 cycles. A first version moved only the last three places of
+the shift into T8 and the clamp into T6, and its routed tile at a 10 ps
+margin was worse, with T6 at 792.3 ps and T8 at 806.7 ps against 905.5 ps
+(layout of 09:34): the added logic was again built from the smallest cells.
+
+The tile now synthesizes to 16,262 cells, 3,098 of them registers, and
+2,377.3 um2, against 15,974 cells, 2,956 registers and 2,314.1 um2
+(``trial_synthesis.rst``). The 142 new registers are the formatters' wider
+T7 (58 bits in place of 24, in each of four), one carry bit in each lane and
+the evaluator's two clamp bits. The outline stays at 54 x 96.39 um, so the
+estimated utilization at the final layout rises from 58.0% to 59.7%.
+
+Checks on this RTL: the testbench at both levels
+(``signoff run signoff/sfu_tile.toml --only lock,design,bench`` and the same
+for ``sfu_top``) and the equivalence of the synthesized tile and its RTL
+(``make equivalence-tile``, EQUIVALENT). The top's mutants were not rerun.
