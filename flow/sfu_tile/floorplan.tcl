@@ -22,10 +22,16 @@ set core_area [expr {$final_area / 0.58}]
 set die_width 54.0
 set margin 1.08
 set core_width [expr {$die_width - 2 * $margin}]
-set rows [expr {int(ceil($core_area / $core_width / 0.27))}]
+set rows_wanted [expr {int(ceil($core_area / $core_width / 0.27))}]
+
+# The outline was fixed at the RTL freeze (349 rows, 54 x 96.39 um), and the
+# top's slots are built around it, so later netlists keep it and the estimate
+# is only reported.
+set rows 349
 set core_height [expr {$rows * 0.27}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$margin + $core_height}]]
-puts [format "tile floorplan: %.1f um2 of cells, %d rows, die %.2f x %.2f um" $cell_area $rows $die_width $die_height]
+puts [format "tile floorplan: %.1f um2 of cells, %d rows (%d for 58%%), die %.2f x %.2f um, %.1f%% at the final layout" \
+  $cell_area $rows $rows_wanted $die_width $die_height [expr {100.0 * $final_area / ($core_width * $core_height)}]]
