@@ -35,11 +35,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_place.tcl
 export PRE_CTS_TCL = $(PROJECT_HOME)/flow/sfu_tile/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/sfu_tile/post_cts.tcl
-# Repair leaves every stage 90 ps in hand at the tree, so that the heavy
-# stages (T2 to T5, T7) come within 90 ps of the light ones (T6, T8) on the
-# routed tile. With 10 ps, T5 was left 92.4 ps slower than T8; with 50 ps,
-# T4 was 144.7 ps slower than T6. The cost was 3% of cell area.
-export SETUP_SLACK_MARGIN = 90
+# Every stage from T2 to T8 carries enough logic to be built to the period,
+# so an ordinary margin leaves them within 24 ps of each other on the routed
+# tile. At 90 ps the heavy stages were sped up beyond need to meet the light
+# ones, which no longer lag.
+export SETUP_SLACK_MARGIN = 10
 # Hold inside a tile reads a few ps worse in flat timing than in the tile
 # alone, so the tile keeps 10 ps in hand at both corners.
 export HOLD_SLACK_MARGIN = 10
