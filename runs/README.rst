@@ -23,6 +23,9 @@ tile sign-off 04:00      sign-off      +115.0   --        +8.9     --        0  
 top route 03:55          GDS           +25.2    0         +6.9     0         0     59,599 die   ``top_signoff.rst``
 top route 05:55          GDS           +20.9    0         +8.1     0         0     59,732 die   ``top_signoff.rst``
 top sign-off 06:00       sign-off      +31.8    --        +8.2     --        0     59,732 die   ``top_signoff.rst``
+tile route 10:05         GDS           +31.1    0         --       12        0     2,870 cells  ``tile_signoff.rst``
+tile route 10:20         GDS           +31.1    0         --       12        0     2,870 cells  ``tile_signoff.rst``
+tile slack 10:33         sign-off      +36.2    --        +9.8     --        --    2,870 cells  ``tile_signoff.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by
