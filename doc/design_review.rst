@@ -73,8 +73,9 @@ Serious
      - A stage budget of 830 ps left too little for the scan flop and the
        derate.
      - 740 ps of logic per stage, eight tile stages, L = 14 at the ports.
-       On the routed tile the heavy stages are repaired with 90 ps in hand,
-       which brings them within 90 ps of the light T6 and T8.
+       T6 and T8 carry enough logic to be built to the period like the
+       other stages, which keeps the routed tile's stages within 24 ps of
+       each other at a 10 ps repair margin.
      - ``make own-stage-balance`` on the routed tile
        (``runs/tile_signoff.rst``)
        (``runs/tile_placement.rst``)
