@@ -28,13 +28,17 @@ old RTL, 50 ps         864.0   863.1   873.2   844.6   728.5   862.2   785.7   1
 old RTL, 90 ps, 09:09  828.0   820.7   828.2   815.7   781.1   814.7   741.3   86.9    2,856     PASS
 new RTL, 10 ps, 10:05  905.7   894.2   906.6   889.7   882.7   884.1   884.4   23.9    2,870     PASS
 new RTL, 10 ps, 10:20  905.7   894.2   906.6   889.7   882.7   884.1   884.4   23.9    2,870     PASS
+density 0.62, 10:48    904.7   888.2   896.4   868.6   867.5   863.3   881.3   41.5    --        PASS
 ====================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
 
 The runs at 09:09 and 09:25 repeat the records of 03:49 and 23:25 on the same
 RTL and reproduce their figures exactly. The run of 10:05 is a clean run from
 synthesis (``make final-tile``, 2 min 18 s), and that of 10:20 reran the
 clock tree, routing and final steps on its placement (1 min 6 s). The flow
-has one seed, so the second run gave the same layout.
+has one seed, so the second run gave the same layout. A placement of its own
+was drawn by a run at a placement density of 0.62 in place of 0.65 (10:48, a
+separate work folder, not kept as the tile's layout), and its spread of
+41.5 ps shows how far the figures move from one layout to the next.
 
 The light stages were not moved by the clock. On each layout, the worst
 paths into T6 and T8 were launched and captured through branches behind
