@@ -159,6 +159,149 @@ foreach inst [$block getInsts] {
 }
 puts $report "\nclock tree cells $tree_cells, hold buffers $hold_cells, SRAM inputs $sram_pins of which $sram_buffered end on a hold buffer"
 
+# clock branches
+# A flop's branch is the clock gate, tap or port that its clock passes last,
+# through the tree's buffers.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[regexp {^clk_tap_\d+$} [$net getName]] || [llength [$net getBTerms]]} {
+      return [$net getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+set branches {}
+foreach name $flops {
+  dict lappend branches [clock_branch [$block findInst $name]] $name
+}
+puts $report "\ngated branches, mean clk arrival at their flops, ps"
+foreach scene {fast slow} {
+  set means {}
+  dict for {branch members} $branches {
+    if {[$block findInst $branch] eq "NULL"} {
+      continue
+    }
+    set times {}
+    foreach name $members {
+      if {[dict exists $arrivals $scene $name]} {
+        lappend times [dict get $arrivals $scene $name]
+      }
+    }
+    if {[llength $times]} {
+      dict set means $branch [mean $times]
+    }
+  }
+  set values [dict values $means]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts $report [format "%-5s %4d gated branches, %.1f to %.1f, spread %.1f" $scene [dict size $means] $low $high \
+    [expr {$high - $low}]]
+  foreach group {u_collector u_feeder u_issue} {
+    set times [dict values [dict filter $means key $group*]]
+    if {[llength $times]} {
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $report [format "%-5s %-12s %4d branches, %.1f to %.1f, spread %.1f" $scene $group [llength $times] \
+        $low $high [expr {$high - $low}]]
+    }
+  }
+}
+
+# hold buffers by class
+# Each chain of hold buffers is followed to the flops that it reaches, through
+# at most three cells of logic. Its class is scan where it reaches a scan
+# input, collector where it reaches a collector register, and other elsewhere.
+proc hold_class {inst} {
+  set wave [list [[$inst findITerm Y] getNet]]
+  set class other
+  for {set depth 0} {$depth < 4 && [llength $wave]} {incr depth} {
+    set next {}
+    foreach net $wave {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || $load eq $inst} {
+          continue
+        }
+        set master [$load getMaster]
+        if {[string match hold* [$load getName]]} {
+          incr depth -1
+        }
+        if {[$master isSequential] || [$master isBlock]} {
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            return scan
+          }
+          if {[string match u_collector.* [$load getName]]} {
+            set class collector
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set wave $next
+  }
+  return $class
+}
+
+set classes {scan 0 collector 0 other 0}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr classes [hold_class $inst]
+  }
+}
+puts $report "\nhold buffers by class: [join [lmap {class count} $classes {format "%s %d" $class $count}] {, }]"
+
+# worst hold ends of each class at FF, scan_en free as in repair
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable ends {report_checks -path_delay min -scenes fast -group_path_count 100000 \
+  -endpoint_path_count 1 -format end -digits 1}
+set worst {scan {} collector {} other {}}
+foreach line [split $ends "\n"] {
+  if {![regexp {^(\S+)\s+(?:\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
+    continue
+  }
+  if {[string match */SI $pin]} {
+    set class scan
+  } elseif {[string match u_collector.* $pin]} {
+    set class collector
+  } else {
+    set class other
+  }
+  if {[llength [dict get $worst $class]] < 10} {
+    dict lappend worst $class [list $pin $slack]
+  }
+}
+puts $report "\nworst hold ends at FF by class, scan_en free, slack ps"
+dict for {class items} $worst {
+  foreach item $items {
+    puts $report [format "%-10s %8.1f  %s" $class [lindex $item 1] [lindex $item 0]]
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # timing
 close $report
 report_worst_slack -max -digits 1 >> $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
