@@ -13,43 +13,6 @@ set tolerance 6.0
 set delay_cell BUFx2_ASAP7_75t_L
 set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 
-# nets below a tap with the clock's own sense, ahead of any gate
-proc ungated_nets {net} {
-  set found {}
-  set wave [list [list $net 0]]
-  while {[llength $wave]} {
-    set next {}
-    foreach item $wave {
-      lassign $item net inverted
-      if {!$inverted} {
-        lappend found $net
-      }
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
-          continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [list [$output getNet] [expr {$inverted ^ [string match INV* [$master getName]]}]]
-          }
-        }
-      }
-    }
-    set wave $next
-  }
-  return $found
-}
-
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return ""
-}
-
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128" || ![regexp {^u_ram_(\d+)\.} [$inst getName] -> slot]} {
