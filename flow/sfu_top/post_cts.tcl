@@ -1,4 +1,6 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # The tree stays as built and where it was placed. Repair would otherwise
 # delay clock branches to win setup, such as the IN gates' branches on

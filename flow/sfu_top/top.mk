@@ -89,7 +89,7 @@ TOP_STALE = for script in $(2); do \
 	done
 TOP_PLACE_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl scan_stitch.tcl)
 TOP_CTS_SCRIPTS = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
-	sram_clocks.tcl post_cts.tcl parasitics.tcl)
+	clock_balance.tcl sram_clocks.tcl scan_order.tcl post_cts.tcl parasitics.tcl)
 
 # clock arrivals, SRAM clocks, hold buffers and slack of one stage
 TOP_CLOCK_REPORT = $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_clock.tcl \
