@@ -50,6 +50,12 @@ source $::env(TOP_SDC)
 # covers shift mode.
 unset_case_analysis [get_ports scan_en]
 
+# Hold repair may use the kit's delay cells, which the platform's list bars
+# with its weak cells. Most hold ends are the operand inputs, which need about
+# 60 ps at FF against the port reference's early arrival, and a delay cell
+# gives up to three buffers' worth.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
