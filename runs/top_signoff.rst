@@ -110,3 +110,95 @@ draws them; the other windows were not checked in this run. Not run here:
 the top's sign-off with the tiles flat (the project's flat
 timing covers that, ``make own-flat-timing``: +21.7 ps setup at SS, +8.1 ps
 hold at FF, +10.1 ps hold in shift mode).
+
+Hold buffers
+------------
+
+Every figure here comes from runs on the tile's routed views of 03:49, taken
+read-only. The baseline is the unchanged scripts taken to global route
+(``build/flow_top_base``). The clock report of each stage now counts the hold
+buffers by the flops that their chains reach, through at most three cells of
+logic: a scan input (scan), a collector register (collector) or anything else
+(other).
+
+The baseline's 12,622 buffers did not split as first thought. The largest
+class is the operand inputs into the feeders' IN registers (7,223 buffers on
+about 1,100 ends). Their input delay is taken at the mean arrival through a
+register of another slot, so the port path has no common clock path and
+carries the early and late derates over the whole tree. Each end then needs
+about 60 ps at FF, some five buffers. Scan held 3,353 and the collector
+1,392.
+
+Three changes were made after the tree is built (``post_cts.tcl``):
+
+* ``clock_balance.tcl`` moves every clock gate to the net of its slot's tree
+  that brings its registers nearest to the tile's register arrival, which is
+  the tap's arrival at the tile pin plus the insertion delay read from the
+  tile's Liberty view. Delay buffers at the gate's clock pin make up a
+  remainder (17 in all). The arrival is taken at the gate's registers, so the
+  gate's own delay counts.
+* ``scan_order.tcl`` links each chain again, with the same flops, ports and
+  count, leaf group by leaf group in falling order of FF arrival (groups
+  within 4 ps taken west to east), and along the rows within a group.
+* Hold repair after the tree may use the kit's HB delay cells. Repair after
+  global routing still uses buffers alone.
+
+============================ ========= ========= =========== ============
+hold buffers at global route scan      collector other       all
+============================ ========= ========= =========== ============
+baseline                     3,353     1,392     7,877       12,622
+balance and chain order      222       1,531     6,585       8,338
+and delay cells (final)      221       1,626     3,801       5,648
+============================ ========= ========= =========== ============
+
+The tree stage found 4,058 hold ends before repair on the baseline and 1,816
+on the final scripts. The final layout's worst hold ends at FF, scan_en free,
+are +10.3 ps (scan, ``u_issue.gen_stage[0].mask_q[0]``), +9.7 ps (collector,
+``u_collector.gen_slot[0].delay_second_q[21]``) and +11.2 ps (other,
+``u_feeder_1.in_data_q[118]``).
+
+Spread of the mean arrival over the 94 gated branches:
+
+=================== ============ ============
+layout              FF           SS
+=================== ============ ============
+baseline, tree      23.5 ps      26.0 ps
+baseline, routes    36.3 ps      45.3 ps
+final, tree         19.5 ps      34.7 ps
+final, routes       24.3 ps      40.4 ps
+final, extracted    19.5 ps      33.7 ps
+=================== ============ ============
+
+The balance is made at FF and holds the branches within 16 ps there. At SS
+the spread is wider than on the baseline, because the nets that the gates
+were moved to differ in wire more than in buffers.
+
+The final layout (``build/flow_top``, ``make finish-top``) meets setup with
++21.7 ps at SS and hold with +9.7 ps at FF in the flow's extracted report.
+At global route it read -45.5 ps of setup on the read-back path into
+``u_reg_if.u_core_side.read_word_q``, whose launch clock is 95 ps later than
+its capture clock. The first congestion report of global routing shows
+overflow on 8 gcell edges (20 on the baseline).
+
+Checks on the final layout, with the tile's views and layout of 03:49
+(``signoff run`` on a copy of ``signoff/sfu_top.toml`` that points there,
+``--only slack,electrical,clocks``, folder ``build/signoff/top_slack``):
+
+::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+
+Its hold reports read +9.2 ps at FF in both func and shift mode. The own
+checks on the same layout, with the tile's netlist and parasitics extracted
+from its routed DEF, pass: ``make own-flat-timing`` gives +21.7 ps setup at SS,
++9.1 ps hold at FF in func mode and +10.9 ps in shift mode, and
+``make own-clock-slew-top-func own-clock-slew-top-shift`` pass (the SDC sets no
+clock-path slew limit). ``make scan-shift-top`` returns the patterns of all 17
+chains. The router left 0 violations.
+
+Not reached: the aim of 3,000 hold buffers. The operand inputs keep 3,801,
+and the collector's direct paths between separately gated branches keep
+1,626, since their clock paths part at the tap and carry the derates from
+there. Repair after global routing was tried with the delay cells as well and
+gave the same layout.
