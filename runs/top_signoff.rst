@@ -191,7 +191,7 @@ Checks on the final layout, with the tile's views and layout of 03:49
   PASS  clocks       16 of 16 items passed
   figures: period_ns=0.938 setup_slack_ns=0.030602 hold_slack_ns=0.009167
 
-Setup slack is +30.6 ps and hold slack +9.2 ps, at FF in both func and
+Setup slack is +30.6 ps, and hold slack is +9.2 ps at FF in both func and
 shift mode. The other checks of a whole run were not run on this layout. The own
 checks on the same layout, with the tile's netlist and parasitics extracted
 from its routed DEF, pass: ``make own-flat-timing`` gives +21.7 ps setup at SS,
