@@ -1,4 +1,6 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # The tree stays as built and where it was placed. Repair would otherwise
 # delay clock branches to win setup, such as the IN gates' branches on
@@ -47,6 +49,12 @@ source $::env(TOP_SDC)
 # The scan paths are timed only with scan_en free, so that hold repair also
 # covers shift mode.
 unset_case_analysis [get_ports scan_en]
+
+# Hold repair may use the kit's delay cells, which the platform's list bars
+# with its weak cells. Most hold ends are the operand inputs, which need about
+# 60 ps at FF against the port reference's early arrival, and a delay cell
+# gives up to three buffers' worth.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -93,7 +93,7 @@ $(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl
 $(STAMP_DIR)/top-detail-place.sha: STAMP_FILES = $(FLOW_TOP_DIR)/config.mk $(FLOW_TOP_DIR)/post_place.tcl \
 	$(FLOW_TOP_DIR)/../common/clone_registers.tcl
 $(STAMP_DIR)/top-cts.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
-	sram_clocks.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl)
+	clock_balance.tcl sram_clocks.tcl scan_order.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl)
 $(STAMP_DIR)/top-final.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,final_report.tcl picture.tcl)
 $(STAMP_DIR)/top-views.sha: STAMP_FILES = $(TOP_SDC) $(FLOW_TOP_DIR)/views.tcl
 
