@@ -48,7 +48,7 @@ equivalence-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 	$(EQUIVALENCE) sfu_tile $(SYNTH_DIR)/sfu_tile/sfu_tile.v $(SYNTH_DIR)/sfu_tile/stages $(SYNTH_DIR)/sfu_tile_equivalence
 
 # the tile's layout through detailed placement
-place-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
+place-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v $(STAMP_DIR)/tile-place.sha
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
 	mkdir -p $(TILE_RESULTS)
 	cp $(SYNTH_DIR)/sfu_tile/sfu_tile.v $(TILE_RESULTS)/1_2_yosys.v

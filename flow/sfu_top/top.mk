@@ -42,9 +42,9 @@ FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The default netlist is synthesized again first when its RTL or SDC changed.
 TOP_NETLIST_RULE = $(if $(filter $(abspath build/synth/sfu_top/sfu_top.v),$(TOP_NETLIST)),build/synth/sfu_top/sfu_top.v)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_NETLIST_RULE)
+$(TOP_RESULTS)/1_2_yosys.v: $(or $(TOP_NETLIST_RULE),$(TOP_NETLIST))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_NETLIST) $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 $(STAMP_DIR)/top-sdc.sha: STAMP_FILES = $(TOP_SDC)

@@ -6,6 +6,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F
 IDENTIFIER = re.compile(r"^(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)$")
 PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
+COPY_SUFFIX = re.compile(r"_copy\d+")
 
 
 class TraceError(Exception):
@@ -373,6 +374,17 @@ class Design:
         kind, _, item, _, _ = end
         return kind == "flop" and item.pins.get("SI") == item.pins.get("D")
 
+    # A register copy that the layout adds (NAME_copyN) shares its original's
+    # scan input and stays off the chain, so it only shadows the original.
+    def is_copy(self, module_name, flop):
+        original = COPY_SUFFIX.sub("", flop.name, count=1)
+        if original == flop.name:
+            return False
+        for instance in self.modules[module_name].instances:
+            if instance.name == original:
+                return instance.pins.get("SI") == flop.pins.get("SI")
+        return False
+
     def trace(self, index):
         finish = f"scan_out[{index}]"
         context = ((self.top, ""),)
@@ -385,6 +397,7 @@ class Design:
             ends = self.follow(context, net)
             if len(ends) > 1:
                 ends = [end for end in ends if not self.is_kept_off(end)] or ends
+                ends = [end for end in ends if end[0] != "flop" or not self.is_copy(end[1][-1][0], end[2])]
             if not ends:
                 raise TraceError(f"chain {index} ends after {len(flops)} flops at net {net}")
             if len(ends) > 1:
@@ -451,7 +464,9 @@ def main():
         unchained = [(context, flop) for context, flop in every if (context, flop.name) not in chained]
         kept_off = [(context, flop) for context, flop in unchained if flop.pins.get("SI") == flop.pins.get("D")]
         summary = f"{len(every)} scan flops, {len(kept_off)} kept off the chains with their scan input on their data"
-        unchained = [flop for flop in unchained if flop not in kept_off]
+        copies = [(context, flop) for context, flop in unchained if design.is_copy(context[-1][0], flop)]
+        summary += f", {len(copies)} register copies beside their originals"
+        unchained = [flop for flop in unchained if flop not in kept_off and flop not in copies]
         if unchained:
             context, flop = unchained[0]
             faults.append(f"{len(unchained)} of {len(every)} scan flops are on no traced chain, "
