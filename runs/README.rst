@@ -28,6 +28,8 @@ tile route 10:20         GDS           +31.1    0         --       12        0  
 tile slack 10:33         sign-off      +36.2    --        +9.8     --        --    2,870 cells  ``tile_signoff.rst``
 tile cloning 10:38       detail place  +14.1    --        --       --        --    --           ``cloning.rst``
 top cloning 10:54        detail place  -1,541.2 --        --       --        --    --           ``cloning.rst``
+tile sign-off 11:41      sign-off      +28.7    --        +9.5     --        0     5,205 die    README status
+make signoff 11:41      top layout    --       --        --       --        --    --           README status
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by
@@ -46,3 +48,16 @@ Continuous integration
 ``.ci/run`` (``make test``) took 1,172 s (19.5 minutes) on a clean clone of
 commit ``d03c8e0`` with an empty home folder and an empty ``build/``, at four
 threads. The landing of the previous state took 941 s.
+
+Clean sign-off attempt
+----------------------
+
+``make signoff SIGNOFF_RECORD=--record`` started from an empty ``build/`` on
+commit ``8ed682f`` at 11:41. The tile's layout, views and whole sign-off run
+passed (SIGNOFF PASS: setup +28.7 ps, hold +9.5 ps, power 7.18 mW on the
+stream, 16,262 synthesized cells, die 5,205.1 um2, 27 checks passed). The
+top's layout stopped at once: its flow asked for the synthesized netlist by
+its absolute path, for which make had no rule in an empty build. That rule
+and the scan-chain trace, which branched at the tile's new register copies,
+were fixed in ``dce8f0f``; the run's folder, and with it the tile's record
+row, was not kept. A whole clean run has not been repeated since.
