@@ -263,6 +263,27 @@ pairs (0, 1) and (2, 3) leave T1 on consecutive edges, the collector delays the
 first pair one cycle more than the second, and ready is low for one cycle
 after every interpolation warp.
 
+Planned size
+------------
+
+The plan's estimates were 24,000 cells a tile and 14,000 at the top, about
+206,000 placed cells in all. The corrected planned sizes follow synthesis.
+
+=========== ========= ============= ===================================================
+level       estimate  planned       reason
+=========== ========= ============= ===================================================
+``sfu_tile`` 24,000   16,300        the interpolation lanes share the evaluator's squarer
+                                    and c1 array, where the estimate assumed two arrays
+                                    a lane (16,262 synthesized, tile sign-off of 11:41)
+``sfu_top``  14,000   22,600        the top's registers alone (IN, OUT, the interpolation
+                                    register and delay line, gather) come to about 8,300
+                                    (22,588 synthesized, ``runs/rtl_changes.rst``)
+=========== ========= ============= ===================================================
+
+The locked ``cells`` ceilings, twice each estimate, hold both levels. The
+tile's outline stays the frozen 54 by 96.4 um, which the smaller netlist
+fills to 59% at the final layout.
+
 Floorplan
 ---------
 
