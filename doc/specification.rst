@@ -269,16 +269,16 @@ Planned size
 The plan's estimates were 24,000 cells a tile and 14,000 at the top, about
 206,000 placed cells in all. The corrected planned sizes follow synthesis.
 
-=========== ========= ============= ===================================================
-level       estimate  planned       reason
-=========== ========= ============= ===================================================
-``sfu_tile`` 24,000   16,300        the interpolation lanes share the evaluator's squarer
-                                    and c1 array, where the estimate assumed two arrays
-                                    a lane (16,262 synthesized, tile sign-off of 11:41)
-``sfu_top``  14,000   22,600        the top's registers alone (IN, OUT, the interpolation
-                                    register and delay line, gather) come to about 8,300
-                                    (22,588 synthesized, ``runs/rtl_changes.rst``)
-=========== ========= ============= ===================================================
+============ ======== ======== =====================================================
+level        estimate planned  reason
+============ ======== ======== =====================================================
+``sfu_tile`` 24,000   16,300   the interpolation lanes share the evaluator's squarer
+                               and c1 array, where the estimate assumed two arrays a
+                               lane (16,262 synthesized, tile sign-off of 11:41)
+``sfu_top``  14,000   22,600   the top's registers alone (IN, OUT, interpolation
+                               register, delay line, gather) come to about 8,300
+                               (22,588 synthesized, ``runs/rtl_changes.rst``)
+============ ======== ======== =====================================================
 
 The locked ``cells`` ceilings, twice each estimate, hold both levels. The
 tile's outline stays the frozen 54 by 96.4 um, which the smaller netlist
