@@ -45,9 +45,10 @@ in ``signoff.csv``, which ``signoff run --record`` writes.
 Continuous integration
 ----------------------
 
-``.ci/run`` (``make test``) took 1,172 s (19.5 minutes) on a clean clone of
-commit ``d03c8e0`` with an empty home folder and an empty ``build/``, at four
-threads. The landing of the previous state took 941 s.
+``.ci/run`` (``make test``) took 1,305 s (21.8 minutes) on a clean clone of
+commit ``dce8f0f`` with an empty home folder and an empty ``build/``, at four
+threads, and passed. The proof of the tile's register copies and its fault
+run added about two minutes to the 1,172 s of commit ``d03c8e0``.
 
 Clean sign-off attempt
 ----------------------
