@@ -23,11 +23,14 @@ TILE_VIEWS = $(TILE_FINAL_VIEWS)
 else
 TILE_VIEWS = $(INTERIM_VIEWS)
 endif
-export TILE_LEF ?= $(TILE_VIEWS)/sfu_tile.lef
-export TILE_SLOW_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
-export TILE_FAST_LIB ?= $(TILE_VIEWS)/sfu_tile_fast.lib
-TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/sfu_tile_typical.lib
-export TILE_GDS ?= $(if $(filter $(TILE_FINAL_VIEWS),$(TILE_VIEWS)),$(wildcard $(TILE_WORK_DIR)/results/asap7/sfu_tile/base/6_final.gds))
+# Set with '=', not '?=': a make that ran before the tile's views existed
+# exports the interim paths, and a later make in the same run must not take
+# them from its environment. A view named on the command line still wins.
+export TILE_LEF = $(TILE_VIEWS)/sfu_tile.lef
+export TILE_SLOW_LIB = $(TILE_VIEWS)/sfu_tile_slow.lib
+export TILE_FAST_LIB = $(TILE_VIEWS)/sfu_tile_fast.lib
+TILE_TYPICAL_LIB = $(TILE_VIEWS)/sfu_tile_typical.lib
+export TILE_GDS = $(if $(filter $(TILE_FINAL_VIEWS),$(TILE_VIEWS)),$(wildcard $(TILE_WORK_DIR)/results/asap7/sfu_tile/base/6_final.gds))
 
 # flow
 FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
