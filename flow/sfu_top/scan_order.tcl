@@ -22,7 +22,7 @@ proc scan_load {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && ![regexp {reset_sync\.|_sync\.first_q} [$inst getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI" && ![regexp {reset_sync\.|_sync\.first_q|_copy[0-9]+} [$inst getName]]} {
           return $iterm
         }
         if {[string match BUF* [[$inst getMaster] getName]]} {
@@ -126,6 +126,24 @@ foreach head $heads {
   puts "scan order: chain $chain, [llength $ordered] flops in [dict size $groups] leaf groups"
   incr chain
 }
+
+# A register copy that placement added (NAME_copyN) stays off the chains and
+# takes its original's scan input again, so that it shadows the original in
+# shift mode as well.
+set shadowed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^([^$]*)_copy[0-9]+(.*)$} [$inst getName] -> stem suffix]} {
+    continue
+  }
+  set original [$block findInst "$stem$suffix"]
+  if {$original eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect [[$original findITerm SI] getNet]
+  incr shadowed
+}
+puts "scan order: $shadowed register copies take their original's scan input"
 
 # buffers that served only the old links
 set removed 0
