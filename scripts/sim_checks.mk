@@ -37,12 +37,14 @@ scan-shift-top: MACRO_LEFS = $(abspath $(SCAN_TILE_LEF))
 scan-shift-top: $(LVT_CELLS)
 	TILE_NETLIST=$(SCAN_TILE_NETLIST) TOP_NETLIST=$(SCAN_TOP_NETLIST) $(SCAN_SHIFT) sfu_top $(SIM_CHECKS_DIR)/scan_top
 
-# The check has to fail on two copies of the tile. In one a chain is cut at
-# the scan input of the netlist's first scan flop, and in the other that flop
-# has lost its scan enable, which only the simulation can see.
+# The check has to fail on three copies of the tile. In one a chain is cut at
+# the scan input of the netlist's first scan flop, in another that flop has
+# lost its scan enable, which only the simulation can see, and in the third
+# the first register copy's scan input no longer comes from its original's.
 SCAN_FAULT_DIR = $(SIM_CHECKS_DIR)/scan_fault
 CUT_LINK = sed "0,/\.SI([^)]*)/s//.SI(1'b0)/"
 CUT_ENABLE = awk '/^ *SDFH/ { flop = 1 } flop && !done && sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") { done = 1 } { print }'
+CUT_COPY = awk '/^ *SDFH.*_copy[0-9]/ { copy = 1 } copy && !done && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") { done = 1 } { print }'
 
 scan-shift-fault: $(LVT_CELLS)
 	mkdir -p $(SCAN_FAULT_DIR)
@@ -50,7 +52,8 @@ scan-shift-fault: $(LVT_CELLS)
 	  { tail -3 $(SCAN_FAULT_DIR)/good.log; exit 1; }
 	$(CUT_LINK) $(SCAN_FAULT_DIR)/good/sfu_tile.v > $(SCAN_FAULT_DIR)/cut.v
 	$(CUT_ENABLE) $(SCAN_FAULT_DIR)/good/sfu_tile.v > $(SCAN_FAULT_DIR)/enable.v
-	for fault in cut enable; do \
+	$(CUT_COPY) $(SCAN_FAULT_DIR)/good/sfu_tile.v > $(SCAN_FAULT_DIR)/copy.v
+	for fault in cut enable copy; do \
 	  ! cmp -s $(SCAN_FAULT_DIR)/good/sfu_tile.v $(SCAN_FAULT_DIR)/$$fault.v || exit 1; \
 	  TILE_NETLIST=$(SCAN_FAULT_DIR)/$$fault.v $(SCAN_SHIFT) sfu_tile $(SCAN_FAULT_DIR)/$$fault > $(SCAN_FAULT_DIR)/$$fault.log; \
 	  status=$$?; \

@@ -260,6 +260,7 @@ class Design:
         if top not in modules:
             raise TraceError(f"no module {top} in the netlists")
         self.top = top
+        self.copies = set()
         self.netlists = {name for name, module in modules.items() if module.instances or module.assigns}
         for module in modules.values():
             if module.name in self.netlists:
@@ -374,16 +375,22 @@ class Design:
         kind, _, item, _, _ = end
         return kind == "flop" and item.pins.get("SI") == item.pins.get("D")
 
-    # A register copy that the layout adds (NAME_copyN) shares its original's
+    # A register copy that the layout adds (NAME_copyN) takes its original's
     # scan input and stays off the chain, so it only shadows the original.
-    def is_copy(self, module_name, flop):
-        original = COPY_SUFFIX.sub("", flop.name, count=1)
-        if original == flop.name:
-            return False
-        for instance in self.modules[module_name].instances:
-            if instance.name == original:
-                return instance.pins.get("SI") == flop.pins.get("SI")
-        return False
+    # Hold repair may buffer the two inputs apart, so a copy counts as one
+    # where the same chain net reaches it and its original, through buffers
+    # only, with the same polarity.
+    def shadows(self, ends):
+        polarity = {(end[1], end[2].name): end[3] % 2 for end in ends if end[0] == "flop"}
+        kept = []
+        for end in ends:
+            if end[0] == "flop":
+                original = COPY_SUFFIX.sub("", end[2].name, count=1)
+                if original != end[2].name and polarity.get((end[1], original)) == end[3] % 2:
+                    self.copies.add((end[1], end[2].name))
+                    continue
+            kept.append(end)
+        return kept
 
     def trace(self, index):
         finish = f"scan_out[{index}]"
@@ -397,7 +404,7 @@ class Design:
             ends = self.follow(context, net)
             if len(ends) > 1:
                 ends = [end for end in ends if not self.is_kept_off(end)] or ends
-                ends = [end for end in ends if end[0] != "flop" or not self.is_copy(end[1][-1][0], end[2])]
+                ends = self.shadows(ends)
             if not ends:
                 raise TraceError(f"chain {index} ends after {len(flops)} flops at net {net}")
             if len(ends) > 1:
@@ -464,7 +471,7 @@ def main():
         unchained = [(context, flop) for context, flop in every if (context, flop.name) not in chained]
         kept_off = [(context, flop) for context, flop in unchained if flop.pins.get("SI") == flop.pins.get("D")]
         summary = f"{len(every)} scan flops, {len(kept_off)} kept off the chains with their scan input on their data"
-        copies = [(context, flop) for context, flop in unchained if design.is_copy(context[-1][0], flop)]
+        copies = [(context, flop) for context, flop in unchained if (context, flop.name) in design.copies]
         summary += f", {len(copies)} register copies beside their originals"
         unchained = [flop for flop in unchained if flop not in kept_off and flop not in copies]
         if unchained:
