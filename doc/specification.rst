@@ -274,10 +274,10 @@ level        estimate planned  reason
 ============ ======== ======== =====================================================
 ``sfu_tile`` 24,000   16,300   the interpolation lanes share the evaluator's squarer
                                and c1 array, where the estimate assumed two arrays a
-                               lane (16,262 synthesized, tile sign-off of 11:41)
+                               lane (16,262 synthesized, release sign-off)
 ``sfu_top``  14,000   22,600   the top's registers alone (IN, OUT, interpolation
                                register, delay line, gather) come to about 8,300
-                               (22,588 synthesized, ``runs/rtl_changes.rst``)
+                               (22,572 synthesized, release sign-off)
 ============ ======== ======== =====================================================
 
 The locked ``cells`` ceilings, twice each estimate, hold both levels. The
@@ -342,7 +342,14 @@ A clone is the original's cell on the original's D, CLK, SE and SI nets, so it
 holds the same value in function and shift modes. Its QN drives the same
 inverted sense as the original's, so no sink changes polarity. The scan chain
 runs through the original alone, and the floorplan check holds every clone
-(``_copyN``) off the chains and to its original's input nets. Registers
+(``_copyN``) off the chains and to its original's input nets. At the top,
+whose chains are linked again after the clock tree, each clone takes its
+original's scan input once more; hold repair may then buffer the two inputs
+apart, and the scan trace counts a clone off the chain where the same chain
+net reaches it and its original through buffers with the same polarity. The
+top reads its SDC again before the stage, since the SDC read at synthesis
+predates the scan flops and would time the chain outputs in functional
+mode. Registers
 behind a clock gate have no reset and are never cloned, since a clone would
 differ from its original until the gate first opens. The report of each level
 (``clone_tile.rpt``, ``clone_top.rpt`` in the level's reports folder) lists

@@ -1,69 +1,73 @@
 Steering-register cloning
 =========================
 
-The cloning stage (``flow/common/clone_registers.tcl``) ran at the end of
-detailed placement of both levels on 24 December: the tile with
-``make place-tile`` from the tile netlist of 09:09, the top with
-``make place-top`` from the top netlist of 09:11 and the tile's routed views of
-the sign-off snapshot. Figures are from ``clone_tile.rpt`` and
-``clone_top.rpt`` in each level's reports folder, on placed parasitics at SS.
-Sinks are the input pins behind a register's buffer tree, and spread is the box
-that they span.
+The cloning stage (``flow/common/clone_registers.tcl``) runs at the end of
+detailed placement of both levels. The figures below are from the clean
+``make signoff`` of 16:12 (commit ``9da30b0``), read from ``clone_tile.rpt``
+and ``clone_top.rpt`` in each level's reports folder, on placed parasitics at
+SS. Sinks are the input pins behind a register's buffer tree, and spread is
+the box that they span.
 
 Tile
 ----
 
-None of the tile's 43 steering registers needed a copy. The RTL's copies keep
-every register at 30 sinks or fewer within a few micrometres, and the stage's
-worst slack stayed at +14.1 ps.
+One of the tile's 43 steering registers was split. ``t1_interp[5]`` had 19
+sinks over 11.6 x 14.6 um and +51.4 ps through it, within the 25 ps window of
+the stage's worst slack (+36.7 ps), and took one copy:
 
 ============================ ====== ============== ========= ==============
 register                     sinks  spread (um)    slack ps  decision
 ============================ ====== ============== ========= ==============
-``t1_half[0]``               30     4.3 x 4.3      +515.7    none
-``t1_half[1]``               5      11.7 x 5.9     +14.1     none (gated)
-``t1_half[2]``               17     6.8 x 4.8      +547.9    none
-``t5_trans[2]``              16     3.3 x 2.4      +433.4    none
-``t1_interp[1]``             11     3.3 x 3.2      +55.1     none
-``t1_interp[8]``             11     1.6 x 0.8      +34.0     none
-``t1_interp[4]``             10     0.8 x 1.1      +24.7     none
-other stage and class bits   2      3.8 x 3.8 max  > +695    none
+``t1_interp[5]`` before      19     11.6 x 14.6    +51.4     one copy (slack)
+``t1_interp[5]`` after       10     1.6 x 1.4      +36.5
+``t1_interp[5]_copy1``       9      11.6 x 11.9    +73.4
+other 42 registers           30 max                          none
 ============================ ====== ============== ========= ==============
 
-``t1_half[1]`` starts the stage's worst path, but it lies behind the T1 clock
-gate, has five sinks and no reset, so it is not cloned. Control fanout on the
-placed tile is 16 at most (``make own-control-fanout-tile``).
+The stage's worst slack went from +36.7 to +36.5 ps. The RTL's copies keep
+every other register at 30 sinks or fewer.
 
 Top
 ---
 
-20 of the top's 273 steering registers were split, one copy each. Every
-feeder's first tile class copy (``u_feeder_N.tile_interp_q[0]``) had 34 sinks
-and was halved. Two other feeder class copies and ten of the issue logic's
-lane-class registers had 33 sinks in two separate groups.
+19 of the top's 273 steering registers were split, one copy each: eight
+feeders' first tile class copies (``u_feeder_N.tile_interp_q[0]``, 34 sinks,
+split for load count), three further feeder class copies and eight of the
+issue logic's lane-class registers (33 sinks in two groups over 22 to 47 um,
+split by cluster). Slack through each was +249 ps or more, so none was split
+for slack.
 
-=================================== ============== ============ ================
-register                            before         after        after (copy)
-=================================== ============== ============ ================
-``u_feeder_0.tile_interp_q[0]``     34, 23.6x21.3  17, 1.8x7.3  17, 0.1x17.8
-``u_feeder_1.tile_interp_q[0]``     34, 29.5x17.8  17           17, 5.7x2.2
-``u_feeder_2.tile_interp_q[1]``     33, 22.1x34.3  25, 0.5x14.3 8, 21.8x20.2
-``u_issue.lane_interp_q[16]``       33, 48.6x5.7   16, 45.0x4.3 18, 7.6x4.9
-=================================== ============== ============ ================
+=============================== ============= ============= ============
+register                        before        after         after (copy)
+=============================== ============= ============= ============
+``u_feeder_0.tile_interp_q[0]`` 34, 25.4x25.6 17, 3.7x5.4   17, 0.6x21.6
+``u_feeder_4.tile_interp_q[0]`` 34, 27.5x21.9 17, 27.2x19.7 17, 5.3x1.9
+``u_feeder_2.tile_interp_q[1]`` 33, 0.6x33.0  20, 0.6x15.4  13, 0.1x16.0
+``u_issue.lane_interp_q[16]``   33, 47.6x7.3  15, 29.6x4.1  18, 4.7x5.4
+=============================== ============= ============= ============
 
-Entries are sinks and spread in um. An original's spread includes its scan
-link, which stays with it. Slack through the split registers stayed above
-+200 ps. The stage's worst slack read -1,541.2 ps before and after the stage,
-on paths that no steering register starts; it was not investigated here.
-Control fanout on the placed top is 27 at most
-(``u_feeder_7.tile_interp_q[2]``, ``make own-control-fanout-top``).
+Entries are sinks and spread in um; an original's spread includes its scan
+link. The SDC is read again at the start of the stage: read only at
+synthesis, before the scan flops were swapped in, it had left the chain
+outputs timed against the functional period, and the stage's worst slack read
+-1,541.3 ps on ``u_collector.valid_q`` to ``scan_out[15]``, which hid every
+functional path from the slack criterion. With the SDC read again, the worst
+slack before the stage is -66.2 ps, on the reset gate's bound from ``rst_n``
+to ``op_ready``. After the stage it reads -179.1 ps on that path: the stage's
+closing ``repair_design`` buffered the copies' new nets (286 buffers on 74
+nets) and resized a buffer on the reset net. Timing repair after the tree
+restores it, and the routed top meets setup with +22.6 ps in the flow's
+extracted report. Control fanout on the routed top is held by
+``make own-control-fanout-top`` in the own checks of the same run.
 
-The floorplan check first failed on the top with "copy
-u_issue.lane_interp_q[25]_copy1 has another SI net": a copy had been made
-before the buffer tree of the register ahead of it in the chain came down, and
-repair later buffered that scan link. Every tree now comes down before the
-first copy, and the check compares input nets behind buffers. It then passed
-(``make check-floorplan-top``).
+The top's scan chains are linked again after the tree (``scan_order.tcl``),
+which left each copy on its original's old link: the first clean run of 15:31
+failed ``make scan-shift-top`` with chains that branched at a copy. The copies
+now stay off the relinked chains and take their original's scan input, and
+the trace counts a copy off the chain where the same link reaches it and its
+original through buffers with the same polarity, since hold repair may buffer
+the two inputs apart. The fault run moves a copy's scan input elsewhere and
+sees the trace fail (``make scan-shift-fault``).
 
 Proofs
 ------
@@ -89,10 +93,13 @@ Sign-off's rtl, equiv and structure checks passed on the trial layout
 on random cycles (the ``t2_a_carry`` products), so no ``[[retimed]]`` entry was
 needed.
 
-Not done
---------
+Proof of the routed layouts
+---------------------------
 
-The top's cloned layout was not proved by the equivalence tool, and neither
-level was taken through the clock tree and routing with the stage, so the
-control-fanout check after routing and sign-off on a routed layout were not
-run. Copies whose sinks sit together were not merged.
+The sign-off command's ``equiv`` and ``rtl`` checks compare the routed netlist
+of each level, copies included, with the RTL (``scan_en`` and ``test_mode`` at
+0). Both passed on both levels in the clean run of 16:12 (``runs/README.rst``).
+The equivalence tool's own proof of the copies (``make
+equivalence-tile-copies``) runs on the tile's trial layout only; the top's
+cloned netlist is proved by the sign-off checks alone. Copies whose sinks sit
+together were not merged.
