@@ -1,14 +1,69 @@
 Tile back end and sign-off
 ==========================
 
-The tile was synthesized, placed, and taken through the clock tree, global
-and detailed routing, fillers and GDS (``make final-tile``, 4 threads, about
-three minutes), its views were written one corner to a session
-(``make views-tile``), and ``signoff run signoff/sfu_tile.toml --record`` ran
-whole (04:00, 35 minutes), ending in SIGNOFF PASS. After the RTL change for
-stage balance the tile was laid out again (10:05 and 10:20), and its slack,
-electrical limits and clocks were checked on that layout. Its views and the
-whole sign-off were not rerun.
+The tile of the release is that of the clean ``make signoff
+SIGNOFF_RECORD=--record`` of 16:12 on 24 December (commit ``9da30b0``, empty
+``build/``, 4 threads for the layout, 8 for sign-off). ``make final-tile``
+took it from synthesis to GDS, ``make views-tile`` wrote its views one corner
+to a session, and ``signoff run signoff/sfu_tile.toml -j 8 --record`` ran
+whole and ended in SIGNOFF PASS. The clean run of 15:31 (commit ``d331548``)
+built the same tile: its database is identical and its GDS equal to this one
+by a layout compare, and its sign-off gave the same figures. The sections
+after this one keep the records of the earlier layouts.
+
+Release run
+-----------
+
+::
+
+  SIGNOFF PASS sfu_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record
+  figures: synth_cells=16262 die_area_um2=5205.1 core_area_um2=4884.9
+  cell_area_um2=2859.2 wire_length_um=80415 power_mw=7.1773 period_ns=0.938
+  setup_slack_ns=0.028691 hold_slack_ns=0.009512 timed_endpoints=12662
+
+====================== ============ ================
+figure                 measured     limit
+====================== ============ ================
+setup slack, SS        +28.7 ps     0
+hold slack, FF         +9.5 ps      0
+clock skew             12.8 ps      --
+clock latency, SS      229.0 ps     --
+port-register skew     6.8 ps       46.9 ps
+clock slew             26.1 ps      60 ps
+power, stream, TT      7.18 mW      --
+static IR drop         0.26% VDD,   0.7% a rail
+                       0.28% VSS
+utilization            59.2%        58% (estimate)
+die area               5,205.1 um2  5,210 um2
+DRC markers            0            0 beyond stock
+mutants caught         100%         --
+====================== ============ ================
+
+Power is taken over the sustained stream of the workload run (35,130 to
+37,799 ns). The own checks on this layout, from the same ``make signoff``,
+pass: stage balance (T2 to T8 within 36.2 ps, limit 90 ps), control fanout
+(15 loads at most), SLVT share (0%), the scan shift through both chains, the
+floorplan and scan targets, the four-state reset and the reset fan-out; and
+each failed on its bad input (``make own-checks-fault``, ``make
+scan-shift-fault``).
+
+========= ======= ====== ======== =========== ===================================
+stage     regs    slack  needs    spread      endpoint
+========= ======= ====== ======== =========== ===================================
+T2        671     30.8   907.2                ``t2_a_sum[64]``
+T3        741     38.9   899.1                ``g_lane[1].u_lane.t3_b_term[12]``
+T4        409     21.8   916.2    slowest     ``g_lane[2].u_lane.t4_total[40]``
+T5        318     35.5   902.5                ``u_poly.t5_polynomial[31]``
+T6        266     32.9   905.1                ``u_format_shared.t6_magnitude[32]``
+T7        296     58.0   880.0    fastest     ``u_format_shared.t7_exponent[8]``
+T8        128     52.9   885.1                ``g_format[1].u_format.t8_result[6]``
+========= ======= ====== ======== =========== ===================================
+
+The stages lie within 36.2 ps of one another, 53.8 ps inside the 90 ps limit,
+on the tile built by both clean runs (the same layout twice from an empty
+build). The layouts of 10:05 and 10:20 below, laid out before the cloning
+stage joined the tile's flow (``runs/cloning.rst``), read 23.9 ps.
 
 Stage balance
 -------------

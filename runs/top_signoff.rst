@@ -1,11 +1,92 @@
 Top back end and sign-off
 =========================
 
-The top was synthesized from the RTL as changed after the freeze
-(``rtl_changes.rst``) and taken through floorplan, placement, clock tree,
-routing, fill and GDS (``make finish-top``, 4 threads, about six minutes), on
-the tile's routed views of 03:49. ``signoff run signoff/sfu_top.toml
---record`` then ran whole (06:00, 92 minutes) and ended in SIGNOFF PASS.
+The top of the release is that of the clean ``make signoff
+SIGNOFF_RECORD=--record`` of 16:12 on 24 December (commit ``9da30b0``, empty
+``build/``): synthesized, placed with the steering registers cloned, taken
+through the clock tree, global and detailed routing, fill and GDS on the
+tile's routed views of the same run (``make finish-top``, 4 threads), its
+views written one corner to a session (``make views-top``), and
+``signoff run signoff/sfu_top.toml -j 8 --record`` run whole. The sections
+after "Release run" keep the records of the earlier layouts.
+
+Release run
+-----------
+
+::
+
+  SIGNOFF PASS sfu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+  figures: synth_cells=22572 die_area_um2=92160 core_area_um2=43484
+  cell_area_um2=6084.7 wire_length_um=5.7974e+05 power_mw=129.16
+  period_ns=0.938 setup_slack_ns=0.028472 hold_slack_ns=0.006998
+  timed_endpoints=42138 exceptions=18 excepted_endpoints=4921
+
+====================== ================ ==================
+figure                 measured         limit
+====================== ================ ==================
+setup slack, SS        +28.5 ps         0
+hold slack, FF         +7.0 ps          0 (func and shift)
+clock latency, SS      487.6 ps         --
+clock skew             56.5 ps          --
+port-register skew     29.0 ps          46.9 ps
+clock slew             33.0 ps          60 ps
+power, stream, TT      129.2 mW         --
+tiles and SRAMs        114.1 mW         --
+static IR drop         0.68% VDD,       1.8% a rail
+                       0.95% VSS
+die area               92,160 um2       92,160 um2
+DRC markers            0                0 beyond stock
+mutants caught         30 of 30         85%
+====================== ================ ==================
+
+Power is taken over the sustained stream of the workload run (35,130 to
+37,799 ns); each tile counts with the 7.177 mW of its own run, and each SRAM
+with the 4 mW of the requirements, so the figure and the drop are estimates.
+The drop is taken from 40 VDD and 36 VSS feed points on the M9 straps
+(``signoff/sfu_top.sources.toml``). With the tile's 0.28% the worst rail sums
+to 1.23% of the 2.5% budget. The DRC deck ran on 192 of the die's 960
+windows; further draws are in ``drc_coverage.rst``.
+
+Stages of the layout (flow reports, setup at SS and hold at FF on the flow's
+parasitics, scan_en free):
+
+============== =============== ========= ========== ==============================
+stage          setup WNS       TNS       hold WNS   notes
+============== =============== ========= ========== ==============================
+clock tree     -8.5 ps         -15.9 ps  +9.3 ps    after repair, 3,124 hold buffers
+global route   +9.0 ps         0         +8.4 ps    5,384 hold buffers
+final          +22.6 ps        0         +8.9 ps    extracted; router 2,428
+                                                    violations to 0
+============== =============== ========= ========== ==============================
+
+Global routing left 8 gcell edges over their adjusted capacity by 9 tracks
+in all, each with free tracks left, and detailed routing ended with no
+violation. Clock arrivals from the ``clk`` pin on the routed top
+(``6_clock_top.rpt``):
+
+====== ========= ========= ============================== ============
+corner mean      spread    IN and OUT registers from mean limit
+====== ========= ========= ============================== ============
+SS     490.5 ps  55.6 ps   -21.1 to +27.3 ps              46.9 ps
+FF     293.4 ps  34.7 ps   -9.7 to +17.5 ps               46.9 ps
+====== ========= ========= ============================== ============
+
+The 94 gated branches lie within 20.3 ps of one another at FF and 47.8 ps at
+SS. The SRAM clocks lead their feeders by 23.0 to 43.3 ps at FF, and none of
+the 1,104 SRAM inputs ends on a hold buffer. The own checks of the same
+``make signoff`` pass on this layout: flat timing with the tiles' netlists and
+parasitics (+21.8 ps setup at SS, +8.0 ps hold at FF in functional and shift
+mode), the reset gate's bound (+54.8 ps), control fanout (8 loads at most),
+SLVT share (0%), the scan shift through all 17 chains, the floorplan and scan
+targets; and each failed on its bad input.
+
+Earlier layouts
+---------------
+
+The top's first whole sign-off of the frozen RTL ran on the layout of 05:55,
+on the tile's routed views of 03:49 (``signoff run signoff/sfu_top.toml
+--record``, 06:00, 92 minutes), and ended in SIGNOFF PASS.
 
 An earlier layout of the same RTL (03:55) passed slack, crossings and ir but
 failed ``exceptions``: the two bounds on the reset gates at the pins matched
@@ -234,7 +315,17 @@ hold buffers at global route scan      collector other       all
 baseline                     3,353     1,392     7,877       12,622
 balance and chain order      222       1,531     6,585       8,338
 and delay cells (final)      221       1,626     3,801       5,648
+release, clean run of 16:12  246       1,651     3,487       5,384
 ============================ ========= ========= =========== ============
+
+The last row is the release layout (cloned steering registers, the scan
+copies' fix and the tiles' release views), of which 3,124 were added after the
+tree and 2,260 after global routing. Its worst hold ends at FF, scan_en free,
+on the routed layout's extracted parasitics are +10.2 ps (scan,
+``u_feeder_6.interp_q[117]/SI``), +13.5 ps (collector,
+``u_collector.gen_slot[2].delay_second_q[5]/D``) and +11.7 ps (other,
+``u_feeder_0.interp_q[38]/D``); the operand ends into the IN registers lie
+just above, from +12.6 ps (``u_feeder_6.in_data_q[124]/D``).
 
 The tree stage found 4,058 hold ends before repair on the baseline and 1,816
 on the final scripts. The final layout's worst hold ends at FF, scan_en free,
@@ -285,8 +376,57 @@ from its routed DEF, pass: ``make own-flat-timing`` gives +21.7 ps setup at SS,
 clock-path slew limit). ``make scan-shift-top`` returns the patterns of all 17
 chains. The router left 0 violations.
 
-Not reached: the aim of 3,000 hold buffers. The operand inputs keep 3,801,
-and the collector's direct paths between separately gated branches keep
-1,626, since their clock paths part at the tap and carry the derates from
-there. Repair after global routing was tried with the delay cells as well and
-gave the same layout.
+Third attempt: IN registers clocked earlier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each operand bit needs about 60 ps of delay at FF between its port and its IN
+register: the input delay counts from a register of another slot, so the
+clock paths share nothing and carry 5% early and 5% late derate over about
+300 ps each, plus 8 ps of uncertainty, the register's hold time and the IN
+register's own lateness against the mean. The third attempt aimed the IN and
+interpolation gates of every feeder 20 ps earlier at FF than the tile's
+register arrival (the interpolation register copies the IN register
+directly, so it moves with it), on the placement of the clean run of 15:31
+(commit ``d331548``), taken to global route with 4 threads:
+
+=========================== ============ ============= ============ ============ =========== =========
+layout at global route      hold buffers scan, coll.,  port regs    port regs    setup WNS   hold WNS
+                                         other         at SS, early at SS, late  (SS)        (FF)
+=========================== ============ ============= ============ ============ =========== =========
+gates at the tile's arrival 5,553        239, 1,655,   -22.9 ps     +47.9 ps     -16.2 ps    +2.2 ps
+                                         3,659
+IN and interpolation gates  4,662        226, 1,598,   -70.3 ps     +39.3 ps     -38.1 ps    +10.2 ps
+20 ps earlier at FF                      2,838
+=========================== ============ ============= ============ ============ =========== =========
+
+Port registers are read from the mean arrival, against a limit of 46.9 ps.
+The first row is the clean run of 15:31; both rows are read at global route,
+before the extracted parasitics, which bring the first row's late port
+registers to +29.3 ps.
+
+It took 891 buffers off, but the IN registers then lie 70.3 ps ahead of the
+mean at SS, where the limit is 46.9 ps: a shift chosen at FF grows by the
+tree's SS to FF ratio, about 1.65. The largest shift that the limit leaves at
+SS, some 10 ps at FF, would take off about a third of a buffer an end. The
+attempt was not kept.
+
+Repair after global routing does not over-repair. The hold slack of every
+register input at FF, read on the clean run's global-route database with
+global-route parasitics and on its final database with the extracted SPEF,
+differs by a median of +0.2 ps (5th percentile -0.8 ps, worst -6.2 ps) on the
+8,998 inputs under 20 ps at global route. The buffers that global routing
+adds (2,431 after 3,122 at the tree) mend misses that the tree stage's
+placement estimate did not see, and are needed at the 10 ps margin.
+
+Not tried: an input delay for each slot's operand bits that counts from a
+register of the same slot, which would give the port path about 185 ps of
+common clock path; the sign-off command's helper names one register near the
+mean for the whole clock.
+
+Not reached: the aim of 3,000 hold buffers, after three attempts (the
+balance and chain order, the delay cells, the earlier IN registers). The
+release layout keeps 5,384: the operand inputs and other data ends 3,487,
+and the collector's direct paths between separately gated branches 1,651,
+since their clock paths part at the tap and carry the derates from there.
+Repair after global routing was tried with the delay cells as well and gave
+the same layout. Hold is met at FF in both modes with the buffers in place.
