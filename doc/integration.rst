@@ -8,9 +8,10 @@ south and west edges. It contains the eight ``sfu_tile`` blocks and eight
 and registers are specified in :doc:`interface`, function and floorplan in
 :doc:`specification`.
 
-Figures below come from the routed top of 05:55 and the tile of 03:49
-(``runs/top_signoff.rst``, ``runs/tile_signoff.rst``), and from the sign-off
-runs named with them. They will be refreshed from the release run.
+Figures below come from release 1.0: the layouts of the clean ``make
+signoff`` of 16:12 on 24 December (commit ``9da30b0``) and their sign-off runs
+(``runs/release_1.0.rst``, ``runs/top_signoff.rst``,
+``runs/tile_signoff.rst``).
 
 Hand-off files
 --------------
@@ -20,8 +21,9 @@ Hand-off files
 signoff``. ``build/handoff/manifest.txt`` lists each file with its size and
 SHA-256, the databases with their times, and the commit of the checkout.
 Every SDC is read back in OpenSTA onto the netlist and both SPEF files before
-the manifest is written (``make check-handoff``). On the databases above the
-whole target took 5 minutes 42 seconds.
+the manifest is written (``make check-handoff``). On the release databases,
+run from the clean checkout after its ``make signoff``, the whole target took
+4 minutes 49 seconds beside other runs, and every read-back passed.
 
 ============================== ============================================================
 file                           contents
@@ -100,7 +102,7 @@ Clocks
 ================ ====== ======== ============= ==================================================
 port             layer  period   pin           sinks
 ================ ====== ======== ============= ==================================================
-``clk``          M6     938 ps   west, y 47.50 8,089 registers in the band, eight tile clock pins,
+``clk``          M6     938 ps   west, y 47.50 8,108 registers in the band, eight tile clock pins,
                                                eight SRAM clock pins
 ``reg_clk``      M6     5 ns     west, y 49.55 the register port and register file
 ================ ====== ======== ============= ==================================================
@@ -109,22 +111,23 @@ port             layer  period   pin           sinks
 balanced tree to one tap per slot. The SM's tree should deliver ``clk`` to
 the pin earlier, by the insertion delay below, than to its own registers that
 exchange data with the block. Arrivals from the ``clk`` pin, routed top of
-05:55 (``6_clock_top.rpt``, written by ``make finish-top``):
+the release run (``make signoff`` of 16:12, commit ``9da30b0``;
+``6_clock_top.rpt``, written by ``make finish-top``, extracted parasitics):
 
 =================================== ============== ==============
 sink                                SS             FF
 =================================== ============== ==============
-top registers, mean                 472.9 ps       283.5 ps
-top registers, spread               43.8 ps        30.7 ps
-IN and OUT registers from the mean  -11.1/+19.8 ps -8.1/+13.6 ps
-tile clock pins                     258.6-261.8 ps 161.3-163.1 ps
-SRAM clock pins                     389.3-429.8 ps 236.0-255.8 ps
+top registers, mean                 490.5 ps       293.4 ps
+top registers, spread               55.6 ps        34.7 ps
+IN and OUT registers from the mean  -21.1/+27.3 ps -9.7/+17.5 ps
+tile clock pins                     263.3-266.0 ps 163.8-165.8 ps
+SRAM clock pins                     415.3-454.8 ps 248.4-269.5 ps
 =================================== ============== ==============
 
 The tree is balanced against the tiles' own insertion delay, so the tile
-clock pins are reached about 210 ps (SS) and 120 ps (FF) ahead of the top's
-registers. ``reg_clk`` reaches its registers 62.9 to 130.7 ps after its pin,
-early at FF to late at SS (same report).
+clock pins are reached about 225 ps (SS) and 128 ps (FF) ahead of the top's
+registers. ``reg_clk`` reaches its registers 61.8 to 124.6 ps after its pin,
+early to late over the corners (same report).
 
 Port timing
 -----------
@@ -185,12 +188,14 @@ grid lands on. The grid below them, as built by ``flow/sfu_top/pdn.tcl``:
 ====== =============== ======== ========== =========================================
 layer  direction       width    pitch      rails
 ====== =============== ======== ========== =========================================
-M9     north-south     1.6 um   10.8 um    44 a rail, y = 1.07 to 190.90 um, the block's
-                                           pins, the first VSS strap from x = 4.28 um,
-                                           each VDD strap 1.0 um east of a VSS strap
-M8     east-west       1.6 um   10.8 um    18 a rail, 1.0 um apart, not pins
+M9     north-south     2.0 um   6.0 um     79 a rail, the block's pins; VSS centres
+                                           from x = 5.08 um, VDD centres from 8.08 um
+M8     east-west       2.0 um   6.0 um     32 VSS from y = 3.08 um, 31 VDD from 6.08 um,
+                                           not pins
 M7     north-south     0.544 um 10.8 um    joins M8 to the band's M5 and M6 and to the
                                            tiles' M6 supply pins
+M6     east-west       0.288 um 5.4 um     over the band
+M5     north-south     0.12 um  2.7 um     over the band, down to the M1 and M2 rails
 ====== =============== ======== ========== =========================================
 
 Pitches are those of one rail. The static IR drop of the top is signed off
@@ -198,14 +203,14 @@ at 1.8% a rail, with the tile's 0.7% on top of it, against 2.5% a rail in
 all. It is taken from feed points that stand for the SM grid's bumps: one a
 rail every 50 um along the M9 straps, in rows 50 um apart, the two rails
 offset by 25 um (40 VDD and 36 VSS points, ``signoff/sfu_top.sources.toml``).
-The sign-off run of 06:00 read 1.07% on VDD and 1.28% on VSS. A sparser bump
-grid than this needs the drop analysed again.
-
-Placeholder until the release run, whose stream power is being measured
-again: the sustained stream of the workload run drew 129.2 mW at TT in the
-sign-off run ``build/signoff/sfu_top.stream2``, about 185 mA at the 0.7 V
-supply, and the static drop read 1.62% on VDD and 1.75% on VSS. That figure,
-like every power figure of the block, is an estimate (see below).
+In the release run (``runs/release_1.0.rst``) the block drew 129.2 mW at TT
+over the sustained stream of the workload run, about 185 mA at the 0.7 V
+supply, of which the eight tiles (7.18 mW each, from the tile's own run) and
+the eight SRAMs (4 mW each, the requirements' figure) take 114.1 mW. The
+static drop read 0.68% on VDD and 0.95% on VSS, and 0.26% and 0.28% inside a
+tile. A sparser bump grid than the one assumed needs the drop analysed again.
+These figures, like every power figure of the block, are estimates (see
+below).
 
 Resets and start-up
 -------------------
@@ -242,7 +247,7 @@ following figures rest on it and are estimates:
 
 * the SRAM's 218 ps read access, which the tile's ``coef_data`` budget of
   350 ps is built on, and every path into and out of the SRAMs at SS and FF,
-* the SRAM's 50 ps input hold at FF, which the SRAM clocks' lead of 31.8 to
-  52.1 ps over their feeders covers,
+* the SRAM's 50 ps input hold at FF, which the SRAM clocks' lead of 23.0 to
+  43.3 ps over their feeders and the hold repair on their inputs cover,
 * the SRAM paths inside the top's three Liberty views,
 * the top's power, the stream current above and the IR drop.
