@@ -2,7 +2,8 @@
 
 usage: drc_windows.py DIE_W DIE_H RUN_DIR [RUN_DIR ...]
 Prints each run's windows as column,row on the sign-off command's grid, the
-die cut into equal windows of at most 10 um a side, and the windows that no run covered. A clip is placed by the
+die cut into equal windows of at most 10 um a side, the windows that no run
+covered, and a map of the die with each window checked or not. A clip is placed by the
 median centre of its metal and via layers' bounding boxes. Device layers
 are left out, because a single cell that crosses the window's edge can
 carry most of them.
@@ -57,6 +58,9 @@ def main():
     missing = sorted((c, r) for c in range(columns) for r in range(rows) if (c, r) not in covered)
     print(f"covered {len(covered)} of {columns * rows} windows of {width:.2f} x {height:.2f} um")
     print("unchecked:", " ".join(f"{c},{r}" for c, r in missing) if missing else "none")
+    print("map, north at the top, west at the left (# checked, . unchecked):")
+    for row in reversed(range(rows)):
+        print(f"{row:3d} " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
