@@ -29,7 +29,16 @@ tile slack 10:33         sign-off      +36.2    --        +9.8     --        -- 
 tile cloning 10:38       detail place  +14.1    --        --       --        --    --           ``cloning.rst``
 top cloning 10:54        detail place  -1,541.2 --        --       --        --    --           ``cloning.rst``
 tile sign-off 11:41      sign-off      +28.7    --        +9.5     --        0     5,205 die    README status
-make signoff 11:41      top layout    --       --        --       --        --    --           README status
+make signoff 11:41       top layout    --       --        --       --        --    --           README status
+make signoff 15:24       top tree      --       --        --       --        --    --           below
+make signoff 15:31       sign-off      +28.7    --        +9.5     --        0     5,205 die    below
+top hold trial 15:36     global route  -38.1    -248      +10.2    --        --    --           ``top_signoff.rst``
+make signoff 16:12, tile sign-off      +28.7    --        +9.5     --        0     5,205 die    ``tile_signoff.rst``
+make signoff 16:12, top  sign-off      +28.5    --        +7.0     --        0     92,160 die   ``top_signoff.rst``
+tile --release 17:27     sign-off      +28.7    --        +9.5     --        0     5,205 die    ``release_1.0.rst``
+top --release 17:27      sign-off      +28.5    --        +7.0     --        0     92,160 die   ``release_1.0.rst``
+tile drc draws 16:12     drc           --       --        --       --        0     --           ``drc_coverage.rst``
+top drc draws 16:12      drc           --       --        --       --        0     --           ``drc_coverage.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by
@@ -42,23 +51,52 @@ route. Area is cell area where it says cells, and the die's area, tiles and
 SRAMs included, where it says die. The sign-off figures of each level are also
 in ``signoff.csv``, which ``signoff run --record`` writes.
 
+Clean sign-off runs
+-------------------
+
+Each was ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone with an
+empty ``build/``.
+
+* 11:41, commit ``8ed682f``: the tile's layout, views and whole sign-off run
+  passed (SIGNOFF PASS: setup +28.7 ps, hold +9.5 ps, 7.18 mW on the stream,
+  16,262 synthesized cells, die 5,205.1 um2). The top's layout stopped at
+  once: its flow asked for the synthesized netlist by its absolute path, for
+  which make had no rule in an empty build. That rule and the scan-chain
+  trace were fixed in ``dce8f0f``. The run's folder was not kept.
+* 15:24, commit ``0306bf8``: the tile passed its layout and views; the top's
+  clock-tree stage stopped in the clock balance on the tile's interim
+  Liberty view. The first make of the run had exported the interim views'
+  paths, and the top's rules took them from the environment with ``?=`` in
+  the later make, after the tile's own views existed. Fixed in ``d331548``
+  (plain assignment); the run was stopped.
+* 15:31, commit ``d331548``: the tile's whole sign-off passed with the same
+  figures, and the top's layout was built on the tile's views. The own check
+  ``make scan-shift-top`` failed: the top's chains, linked again after the
+  tree, branched at register copies that still hung on their originals' old
+  links. The top's sign-off had passed 25 checks (slack, clocks, power, ir,
+  gatesim, equiv, rtl and lvs among them) when it was stopped by hand to free
+  the cores for the next run. Fixed in ``e17b65b`` and ``9da30b0``, together
+  with the SDC read again before cloning (``b6c6249``).
+* 16:12, commit ``9da30b0``: the release run. SIGNOFF PASS at both levels
+  (tile: setup +28.7 ps, hold +9.5 ps, 7.18 mW; top: setup +28.5 ps, hold
+  +7.0 ps, 129.2 mW, IR 0.68% VDD and 0.95% VSS), every own check passed
+  and failed on its bad input. The tile's layout and views took 2 minutes
+  and its sign-off 20 at 8 threads; the top's layout and views took 13
+  minutes beside it, and the top's sign-off 52 at 8 threads, 75 minutes from
+  start to end. ``signoff run --release`` followed
+  at both levels on the same build (``release_1.0.rst``).
+
+A tile from an empty build is the same at every run of the same commit and
+thread count: the runs of 15:31 and 16:12 gave an identical tile database and
+equal GDS.
+
 Continuous integration
 ----------------------
 
-``.ci/run`` (``make test``) took 1,305 s (21.8 minutes) on a clean clone of
-commit ``dce8f0f`` with an empty home folder and an empty ``build/``, at four
-threads, and passed. The proof of the tile's register copies and its fault
-run added about two minutes to the 1,172 s of commit ``d03c8e0``.
+``.ci/run`` (``make test``) took 1,313 s (21.9 minutes) on a clean clone of
+commit ``1249a09`` with an empty home folder and an empty ``build/``, at four
+threads, beside the top's release run, and passed; the scan fault run there
+saw all three of its bad tiles fail, the moved copy's scan input among them.
+Commit ``dce8f0f`` took 1,305 s, and ``d03c8e0``, before the proof of the
+tile's register copies, 1,172 s.
 
-Clean sign-off attempt
-----------------------
-
-``make signoff SIGNOFF_RECORD=--record`` started from an empty ``build/`` on
-commit ``8ed682f`` at 11:41. The tile's layout, views and whole sign-off run
-passed (SIGNOFF PASS: setup +28.7 ps, hold +9.5 ps, power 7.18 mW on the
-stream, 16,262 synthesized cells, die 5,205.1 um2, 27 checks passed). The
-top's layout stopped at once: its flow asked for the synthesized netlist by
-its absolute path, for which make had no rule in an empty build. That rule
-and the scan-chain trace, which branched at the tile's new register copies,
-were fixed in ``dce8f0f``; the run's folder, and with it the tile's record
-row, was not kept. A whole clean run has not been repeated since.
