@@ -58,9 +58,9 @@ its manifest names the two routed databases and the commit.
 Not run
 -------
 
-* The top's DRC deck ran on the windows of the sign-off draw and of further
-  draws, not on the whole die (``drc_coverage.rst``); the tile's draws left
-  three of its 60 windows unchecked.
+* The DRC deck ran on the windows of the sign-off draw and of further draws,
+  not on the whole die: 372 of the top's 960 windows in four draws, 57 of the
+  tile's 60 in five (``drc_coverage.rst``).
 * No LVS with device extraction: the kit has no LVS deck, and sign-off's
   ``lvs`` traces metal and vias to the cells' pins.
 * No metal density or fill rules: none are configured for the platform.
