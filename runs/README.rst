@@ -97,6 +97,8 @@ Continuous integration
 commit ``1249a09`` with an empty home folder and an empty ``build/``, at four
 threads, beside the top's release run, and passed; the scan fault run there
 saw all three of its bad tiles fail, the moved copy's scan input among them.
+On commit ``b93eebe``, which marks release 1.0, it took 1,280 s with the
+machine otherwise idle, and passed.
 Commit ``dce8f0f`` took 1,305 s, and ``d03c8e0``, before the proof of the
 tile's register copies, 1,172 s.
 
