@@ -202,3 +202,15 @@ in 95 to 64, x in 111 to 96 and y in 127 to 112. With INTERP_LANES = 2 the tile
 evaluates pixels 0 and 1 of the quad at the edge after T1 takes it, and pixels
 2 and 3 one edge later, and ``in_valid`` is low at the second edge.
 ``out_data`` of a lane or quad leaves T8 seven edges after T1 takes it.
+
+Between results every word of ``out_data`` holds its value, which keeps the
+result wires quiet while the tile is idle. Bits 31 to 0 change only at an
+edge at which T8 takes a transcendental lane or a quad, and the other words
+only at an edge at which T8 takes a quad. At the top these are edges 9+q of
+a transcendental warp's quarter q and edge 9 of an interpolation warp (also
+edge 10 when INTERP_LANES is 2), counted from its acceptance.
+
+``rst_n`` low at an edge drops every lane and quad that would reach T8 at a
+later edge, and one such edge is enough. A lane or quad that reaches T8 at
+that edge itself still leaves. The reset changes no word of ``out_data``, and
+neither does an idle cycle after it.

@@ -62,3 +62,8 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+[[extra_bench]]
+top = "sfu_tile_tb"
+files = ["tb/sfu_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

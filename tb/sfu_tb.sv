@@ -1670,6 +1670,20 @@ module sfu_tb;
              plan_length);
   endtask
 
+  // one warp and 40 idle cycles, with a core reset after its result or while it is in flight
+  task automatic idle_after_warp(input int file, input bit reset, input bit in_flight);
+    plan_clear();
+    plan_add(random_warp_of(file), SEGMENT_NONE);
+    wait_plan_done();
+    if (!in_flight)
+      drain();
+    if (reset)
+      core_reset_now();
+    clk_cycles(40);
+    if (reset)
+      enable_core();
+  endtask
+
   // directed cases
   task automatic test_directed();
     logic [31:0] value;
@@ -1839,8 +1853,20 @@ module sfu_tb;
     drain();
     read_table_word(0, 7);
     read_table_word(255, 0);
+
+    // tiles idle after results and core resets
+    idle_after_warp(FILE_IPA, 1, 0);
+    idle_after_warp(FILE_SFU, 1, 0);
+    idle_after_warp(FILE_SFU, 0, 0);
+    idle_after_warp(FILE_IPA, 0, 0);
+
+    // core resets that drop a warp in flight
+    idle_after_warp(FILE_SFU, 1, 1);
+    idle_after_warp(FILE_IPA, 1, 1);
+    idle_after_warp(FILE_IPA, 0, 0);
     $display("CHECK directed: register map, dropped fourth data words, flags after register resets, READ_DATA writes, resets in test mode, enable gating");
     $display("CHECK directed: 8 reciprocal warps with P limited at 2^43 and clamped below zero");
+    $display("CHECK directed: warps of each class followed by 40 idle cycles, with core resets after the results and in flight");
     $display("CHECK directed: %0d special, %0d mask, %0d reserved and %0d normaliser warps",
              file_count[FILE_SPECIAL], file_count[FILE_MASKS], file_count[FILE_RESERVED], file_count[FILE_NORMALIZE]);
   endtask
