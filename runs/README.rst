@@ -39,6 +39,7 @@ tile --release 17:27     sign-off      +28.7    --        +9.5     --        0  
 top --release 17:27      sign-off      +28.5    --        +7.0     --        0     92,160 die   ``release_1.0.rst``
 tile drc draws 16:12     drc           --       --        --       --        0     --           ``drc_coverage.rst``
 top drc draws 16:12      drc           --       --        --       --        0     --           ``drc_coverage.rst``
+tile mutants 22:14       mutants       --       --        --       --        --    --           ``mutants.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by

@@ -1,0 +1,84 @@
+Tile mutants
+============
+
+The sign-off command's ``mutants`` check draws 30 mutants over all of the
+tile's modules and 20 in its control logic, and runs the benches on each.
+In the release run (``runs/release_1.0.rst``) the top's bench caught all 30
+of the first draw and 16 of the 20 control mutants. The four survivors
+changed ``out_data`` only in cycles without a result, which that bench
+cannot see: it observes the tile through the top's collector, which takes
+each result at its fixed latency and holds its own output between results.
+
+Cause and fix
+-------------
+
+The specification said nothing of ``out_data`` between results, so no test
+could hold the tile to it. ``doc/interface.rst`` (Tile ports) now states
+that every result word holds between results, that bits 31 to 0 change only
+at an edge at which T8 takes a lane or a quad and the other words only at
+one at which it takes a quad, and that ``rst_n`` low at one edge drops every
+lane and quad due at T8 later. The tile's RTL already behaves so and was
+not changed.
+
+``tb/sfu_tile_tb.sv`` drives the tile alone with random lanes and quads,
+bursts, idle gaps with random data on the pins, repeated items and resets
+of 1 to 5 edges, also while items are in flight and right after a quad. In
+every cycle after the first reset it checks each result word against the
+edges at which T8 may take an item, that reset drops what it should, that
+``in_valid`` during reset starts nothing, and that a repeated item gives the
+earlier result. It fails a run in which any word never changed, no repeat
+was compared or no item was dropped. It runs as an ``[[extra_bench]]`` of
+the tile's sign-off with three seeds (0.25 s each), and so counts for the
+``coverage`` and ``mutants`` checks but not at a release. The top's bench
+also gained a directed sequence of warps of each class followed by idle
+cycles and core resets, after the results and in flight.
+
+Seed 1 prints::
+
+  CHECK edges: 59998 watched, 3218 with rst_n low in 1063 resets, 13546 lanes and 12232 quads taken, 2155 offered in reset
+  CHECK out_data: 46153 word changes at T8 edges, 0 elsewhere
+  CHECK resets: 3974 items dropped by reset, 455 left at a reset edge
+  CHECK repeats: 4138 driven, 2767 compared with an earlier result, 3829 changed words compared, 0 differed
+
+Bad inputs
+----------
+
+The bench was run by hand, with the sign-off command's simulator command
+line, on copies of ``rtl/sfu_tile.sv`` with one change each. Every copy
+failed on all three seeds, and the real RTL passed.
+
+========================================= ==========================================================
+copy                                      first failure (seed 1)
+========================================= ==========================================================
+``t1_valid`` register held at 1           word 0 changed from 7fc00000 to 80000000 at cycle 140,
+                                          where T8 takes no lane or quad
+``lane_start`` without ``t1_valid``       word 0 changed from 00000000 to c3810b63 at cycle 16
+``t2_lane[0]`` forced to 1                word 0 changed from 00000000 to 7f800000 at cycle 16
+``t4_trans`` without reset                word 0 changed at cycle 3691; the lane taken at cycle
+                                          3684 was dropped by ``rst_n`` low at cycle 3687
+========================================= ==========================================================
+
+Before and after
+----------------
+
+========================= ============== ===================== =======================
+run                       all modules    control logic         survivors
+========================= ============== ===================== =======================
+release run, 17:27        30 of 30       16 of 20 (80%)        94, 98, 106, 107
+``--only mutants`` 22:14  30 of 30       19 of 20 (95%), 96    98
+                                         set aside
+========================= ============== ===================== =======================
+
+Run 22:14 was ``signoff run signoff/sfu_tile.toml --only mutants`` on the
+files of commit ``abc5ce9``. Mutants 94 (``t1_valid`` stuck at 1), 106 (``t4_trans``
+without reset) and 107 (``t2_lane[0]`` stuck at 1) are caught by
+``sfu_tile_tb.seed=2``. The check notes that the design's own bench alone,
+which is what binds at a release, still catches 16 of 20 (80%).
+
+Mutant 98, ``t1_valid`` stuck at 1 in ``lane_start`` (``rtl/sfu_tile.sv``
+line 157), survives and is a listed miss. It differs from the RTL only
+where ``t1_valid`` is 0 and ``t1_interp[9]`` is 1, that is in idle cycles
+after a quad. There T1 and the T2 products are frozen, so the lanes compute
+the same quad again and write the same words, and any reset clears
+``t1_interp``. This is read from the RTL and was not proved; the sign-off
+command's own proof did not decide it within its time.
