@@ -2,6 +2,7 @@ EQUIVALENCE_DIR = build/equivalence
 PLACED_DEF ?= build/flow_tile/placed.def
 PLACED_STAGES ?= build/synth/sfu_tile/stages
 PLACED_BUDGET_S ?= 300
+TOP_CLONED_BUDGET_S ?= 1200
 
 .PHONY: equivalence-tile-placed equivalence-tile-placed-fault
 
@@ -41,4 +42,33 @@ equivalence-tile-copies-fault: $(TILE_COPIES)/placed.def
 	BUDGET_S=$(PLACED_BUDGET_S) $(EQUIVALENCE) sfu_tile $(EQUIVALENCE_DIR)/sfu_tile_copies_fault.def $(PLACED_STAGES) \
 	  $(EQUIVALENCE_DIR)/sfu_tile_copies_fault scan > $(EQUIVALENCE_DIR)/sfu_tile_copies_fault.log 2>&1 || status=$$?; \
 	grep -h 'Verdict' $(EQUIVALENCE_DIR)/sfu_tile_copies_fault/eqcheck.log || tail -5 $(EQUIVALENCE_DIR)/sfu_tile_copies_fault.log; \
+	test $$status -eq 1
+
+.PHONY: equivalence-top-cloned equivalence-top-cloned-fault
+
+TOP_CLONED_MACROS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_LEF)
+
+# Equivalence of the placed top with its register copies, from reset. The
+# placement is tested in the recipe rather than made a prerequisite, since
+# flow/sfu_top/top.mk, which sets TOP_RESULTS, is read after this file.
+equivalence-top-cloned:
+	test -f $(TOP_RESULTS)/3_place.def
+	MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top $(TOP_RESULTS)/3_place.def \
+	  $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned scan
+
+# The first copy's D and SE pins change nets in a copy of the placed top, so
+# it loads its scan input or a 0, and only exit status 1 passes here.
+equivalence-top-cloned-fault:
+	test -f $(TOP_RESULTS)/3_place.def
+	mkdir -p $(EQUIVALENCE_DIR)
+	COPY=$$(grep -o -m1 -E '^ *- [^ ]*_copy1[^ ]*' $(TOP_RESULTS)/3_place.def | sed 's/^ *- //') awk ' \
+	  BEGIN { d = "( " ENVIRON["COPY"] " D )"; e = "( " ENVIRON["COPY"] " SE )" } \
+	  (i = index($$0, d)) { $$0 = substr($$0, 1, i - 1) e substr($$0, i + length(d)) } \
+	  !i && (i = index($$0, e)) { $$0 = substr($$0, 1, i - 1) d substr($$0, i + length(e)) } \
+	  { print }' $(TOP_RESULTS)/3_place.def > $(EQUIVALENCE_DIR)/top_cloned_fault.def
+	! cmp -s $(TOP_RESULTS)/3_place.def $(EQUIVALENCE_DIR)/top_cloned_fault.def
+	status=0; \
+	MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top $(EQUIVALENCE_DIR)/top_cloned_fault.def \
+	  $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned_fault scan > $(EQUIVALENCE_DIR)/top_cloned_fault.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' $(EQUIVALENCE_DIR)/top_cloned_fault/eqcheck.log || tail -5 $(EQUIVALENCE_DIR)/top_cloned_fault.log; \
 	test $$status -eq 1

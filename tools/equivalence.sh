@@ -11,6 +11,27 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 threads=${THREADS:-4}
 budget=${BUDGET_S:-3600}
 
+# The top takes the tiles as black boxes and the SRAMs as macros, both
+# compared at their pins. Its copies sit behind the core's reset
+# synchronizer, whose two release flops delay the synchronous reset, so
+# eqcheck sets them only from the fourth tick of rst_n on.
+case $design in
+  sfu_top)
+    boxes="--blackbox sfu_tile"
+    macros="$platform/lib/NLDM/fakeram_256x128.lib"
+    clocks="'clk', 'reg_clk'"
+    held="scan_en: 0, test_mode: 0"
+    reset_cycles=${RESET_CYCLES:-4}
+    ;;
+  *)
+    boxes=""
+    macros=""
+    clocks="'clk'"
+    held="scan_en: 0"
+    reset_cycles=${RESET_CYCLES:-2}
+    ;;
+esac
+
 # eqcheck refuses links and inputs beside the job, so it runs in the real
 # folder with reference and netlist one level below
 rm -rf "$work"
@@ -19,13 +40,14 @@ work=$(realpath "$work")
 mkdir -p "$work/ref" "$work/net" "$work/layout"
 cp -r "$stages" "$work/net/stages"
 
-# netlist of a layout
+# netlist of a layout, with the LEFs of its macros in MACRO_LEFS
 case $netlist in
   *.def)
     cat > "$work/layout/netlist.tcl" <<EOF
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+$(for lef in ${MACRO_LEFS:-}; do echo "read_lef $(realpath "$lef")"; done)
 read_def $(realpath "$netlist")
 write_verilog $work/layout/$design.v
 EOF
@@ -64,25 +86,27 @@ for copy in $(cat "$work/layout/copies.netlist"); do
   mode=reset
 done
 if [ "$mode" = reset ]; then
-  echo "$(wc -l < "$work/layout/copies.netlist") register copies of the layout, compared from ${RESET:-rst_n} low for 2 cycles"
+  echo "$(wc -l < "$work/layout/copies.netlist") register copies of the layout, compared from ${RESET:-rst_n} low for $reset_cycles cycles"
 fi
 
-# A netlist of the layout is compared with scan_en at 0 and without
-# scan_out, which the RTL ties low. The kit's tie cells are marked
-# open_source, which the check reads as undriven, so their nets become
-# constants in the copy.
+# A netlist of the layout is compared with scan_en (and the top's test_mode)
+# at 0 and without scan_out, which the RTL ties low. The top's chain buffers
+# drive scan_out itself, so it stays behind as a wire. The kit's tie cells
+# are marked open_source, which the check reads as undriven, so their nets
+# become constants in the copy.
 if [ "$scan" = scan ]; then
   awk '/^ *scan_out\);$/ { sub(/,$/, ");", previous); print previous; previous = ""; next }
        NR > 1 { print previous }
        { previous = $0 }
        END { print previous }' "$netlist" |
-    grep -v -e '^ *output \[[0-9]*:0\] scan_out;' -e '^ *assign scan_out\[' |
-    sed -E -e 's/^ *TIELOx1_ASAP7_75t_[A-Z]+ .*\(\.L\((.*)\)\);$/ assign \1 = 1'"'"'b0;/' \
+    grep -v -e '^ *assign scan_out\[' |
+    sed -E -e 's/^ *output (\[[0-9]+:0\] )?scan_out;$/ wire \1scan_out;/' \
+           -e 's/^ *TIELOx1_ASAP7_75t_[A-Z]+ .*\(\.L\((.*)\)\);$/ assign \1 = 1'"'"'b0;/' \
            -e 's/^ *TIEHIx1_ASAP7_75t_[A-Z]+ .*\(\.H\((.*)\)\);$/ assign \1 = 1'"'"'b1;/' > "$work/net/$design.v"
   remove="--remove-port scan_out"
 
   # a tie left as a cell would be read as undriven
-  if grep -q -E -e 'TIE[HL][IO]x' -e 'scan_out([^A-Za-z0-9_]|$)' "$work/net/$design.v"; then
+  if grep -q -E -e 'TIE[HL][IO]x' -e '^ *(output .*)?scan_out[,;)]' "$work/net/$design.v"; then
     echo "error: a tie cell or scan_out is left in $work/net/$design.v"
     exit 1
   fi
@@ -99,13 +123,14 @@ for vt in LVT RVT; do
   done
   libs="$libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
 done
+libs="$libs $macros"
 
 sources="rtl/sfu_pkg.sv $(ls rtl/*.sv | grep -v sfu_pkg.sv)"
 lib_flags=""
 for lib in $libs; do
   lib_flags="$lib_flags --lib $lib"
 done
-gatesyn ref --top "$design" $lib_flags $remove --findings "$work/ref/findings.txt" \
+gatesyn ref --top "$design" $lib_flags $boxes $remove --findings "$work/ref/findings.txt" \
   -o "$work/ref/reference.v" $sources
 
 lib_list=$(echo $libs | sed "s/ /', '/g")
@@ -119,7 +144,7 @@ liberty_files: ['$lib_list']
 mode: $mode
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clocks]
 hints: ['net/stages']
 threads: $threads
 budget_wall_s: $budget
@@ -129,13 +154,26 @@ EOF
 if [ "$mode" = reset ]; then
   cat >> "$work/job.yaml" <<EOF
 reset: {${RESET:-rst_n}: 0}
-reset_cycles: 2
+reset_cycles: $reset_cycles
 unset_registers: chosen_after_reset
 EOF
 fi
+
+# Several clocks need control_rule off, so glitches on clocks and clears and
+# the crossings between clk and reg_clk go unchecked. A reset then counts no
+# tick unless each clock takes its rounds, and those rounds are not compared.
+case $clocks in
+  *,*)
+    echo "control_rule: off" >> "$work/job.yaml"
+    if [ "$mode" = reset ]; then
+      echo "settle_on: each_clock" >> "$work/job.yaml"
+    fi
+    ;;
+esac
+
 if [ "$scan" = scan ]; then
   cat >> "$work/job.yaml" <<EOF
-constants: {scan_en: 0}
+constants: {$held}
 ignored_cells: ['TAPCELL*']
 EOF
 fi
