@@ -77,7 +77,7 @@ signoff-top: finish-top
 	signoff run signoff/sfu_top.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top
 
 OWN_STEPS = scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
-	check-floorplan-tile check-floorplan-top own-checks own-checks-fault
+	check-floorplan-tile check-floorplan-top own-checks own-checks-fault equivalence-top-cloned equivalence-top-cloned-fault
 
 # $(call SIGNOFF_STEP,STEP) runs one step, logs it, and notes a failure
 SIGNOFF_STEP = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOG)/$(1).log 2>&1 \

@@ -79,6 +79,9 @@ target                                       layout                    exit
 ``make equivalence-tile-copies``             trial with 2 copies       0
 ``make equivalence-tile-copies-fault``       trial, copy D and SE      1
                                              swapped
+``make equivalence-top-cloned``              placed top, 19 copies     0
+``make equivalence-top-cloned-fault``        placed top, first copy's  1
+                                             D and SE swapped
 ============================================ ========================= =====
 
 Since the tile needs no copy, a trial layout (``flow/sfu_tile/copies_trial.tcl``,
@@ -87,7 +90,7 @@ and 3) and ``t1_interp[7]`` (10 into 6 and 4). A copy powers up apart from its
 original, and the check from power-up (mode replace) ended without an answer
 after 260 s, as it did with a copy of the gated ``t1_half[1]``. From reset
 (``rst_n`` low for two cycles, unreset registers chosen after it) the trial
-proved equal in under a minute, and the fault run reported NOT-EQUIVALENT.
+proved equal in under a minute, and the fault run found a difference.
 Sign-off's rtl, equiv and structure checks passed on the trial layout
 (``build/signoff/sfu_tile.clone_copies``), rtl with 29 of 9,055 points resting
 on random cycles (the ``t2_a_carry`` products), so no ``[[retimed]]`` entry was
@@ -99,7 +102,31 @@ Proof of the routed layouts
 The sign-off command's ``equiv`` and ``rtl`` checks compare the routed netlist
 of each level, copies included, with the RTL (``scan_en`` and ``test_mode`` at
 0). Both passed on both levels in the clean run of 16:12 (``runs/README.rst``).
-The equivalence tool's own proof of the copies (``make
-equivalence-tile-copies``) runs on the tile's trial layout only; the top's
-cloned netlist is proved by the sign-off checks alone. Copies whose sinks sit
-together were not merged.
+Copies whose sinks sit together were not merged.
+
+Proof of the placed top
+-----------------------
+
+``make equivalence-top-cloned`` proves the top's placed layout after the
+cloning stage (``3_place.def``) equal to the top's RTL with the equivalence
+tool, the eight tiles and eight SRAMs compared at their pins, ``scan_en``
+and ``test_mode`` at 0. It was run on the release layout (clean run of
+16:12, commit ``9da30b0``) with the files of commit ``a670ed0``: the 19 copies
+(``tile_interp_q[0]`` of each feeder, ``tile_interp_q[1]`` of feeders 2 to 4,
+and ``lane_interp_q`` and ``lane_transcendental_q`` at lanes 16, 21, 25 and
+30 of the issue logic) proved equal, exit 0, in 148 s on four threads, over
+1,099 outputs and 3,216 pins of the boxes. The fault run, the first copy's
+D and SE nets swapped, found a difference (exit 1, at
+``u_tile_0.in_data[14]``) in 95 s.
+
+The copies sit behind the core's reset synchronizer, so they are set only
+from the fourth tick of ``rst_n`` low, and the proof starts from a reset of
+four ticks. Runs from two ticks, and from four ticks without counting the
+ticks of both clocks during the reset, ended without an answer (exit 2,
+after 1,107 s and 1,472 s). The job that passes counts every clock's ticks
+during the reset and, as the tool states, compares nothing within the
+reset's rounds: a netlist that needed a longer reset, or spoiled a load
+during it, could pass. With two clocks it also leaves out glitches on clocks
+and clears. The top's placed layout before cloning (``3_4_place_resized``)
+proved equal in about 10 s both from power-up and from reset, so the copies
+are what makes the proof hard. Both targets run in ``make signoff``.

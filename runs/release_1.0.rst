@@ -68,4 +68,6 @@ Not run
 * The SRAMs have a typical view and no layout, so their timing, power and
   the IR drop are estimates, and their GDS cells are empty.
 * The equivalence tool's own proof of the top's register copies: they are
-  proved by the sign-off command's ``equiv`` and ``rtl`` checks only.
+  proved by the sign-off command's ``equiv`` and ``rtl`` checks only. The
+  tool's proof was run on the release layout after the release
+  (``runs/cloning.rst``, Proof of the placed top).
