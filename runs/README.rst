@@ -40,6 +40,8 @@ top --release 17:27      sign-off      +28.5    --        +7.0     --        0  
 tile drc draws 16:12     drc           --       --        --       --        0     --           ``drc_coverage.rst``
 top drc draws 16:12      drc           --       --        --       --        0     --           ``drc_coverage.rst``
 tile mutants 22:14       mutants       --       --        --       --        --    --           ``mutants.rst``
+make signoff 22:27, tile sign-off      +28.7    --        +9.5     --        0     5,205 die    below
+make signoff 22:27, top  sign-off      +28.5    --        +7.0     --        0     92,160 die   below
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by
@@ -86,6 +88,15 @@ empty ``build/``.
   minutes beside it, and the top's sign-off 52 at 8 threads, 75 minutes from
   start to end. ``signoff run --release`` followed
   at both levels on the same build (``release_1.0.rst``).
+* 22:27, commit ``2193464``: the same design, constraints and flow, with
+  the tile's own bench as an extra bench of its sign-off, the top's bench
+  extended by warps followed by idle cycles and resets, and the equivalence
+  proof of the top's register copies and its fault run among the own
+  steps. SIGNOFF PASS at both levels with the release run's figures to the
+  last digit (tile 27 checks passed, top 29), every own step passed, the
+  copies proved equal (exit 0) and the fault run saw a difference (exit 1).
+  The tile's control mutants rose to 19 of 20 with its own bench. The run
+  took 99 minutes beside four DRC draws of the release layouts.
 
 A tile from an empty build is the same at every run of the same commit and
 thread count: the runs of 15:31 and 16:12 gave an identical tile database and
