@@ -96,7 +96,9 @@ empty ``build/``.
   last digit (tile 27 checks passed, top 29), every own step passed, the
   copies proved equal (exit 0) and the fault run saw a difference (exit 1).
   The tile's control mutants rose to 19 of 20 with its own bench. The run
-  took 99 minutes beside four DRC draws of the release layouts.
+  took 99 minutes beside four DRC draws of the release layouts. ``signoff
+  run --release`` of the tile then passed on the same build (28 checks,
+  00:15 to 00:44), with the row of the project's own in ``signoff/pending``.
 
 A tile from an empty build is the same at every run of the same commit and
 thread count: the runs of 15:31 and 16:12 gave an identical tile database and
@@ -110,7 +112,9 @@ commit ``1249a09`` with an empty home folder and an empty ``build/``, at four
 threads, beside the top's release run, and passed; the scan fault run there
 saw all three of its bad tiles fail, the moved copy's scan input among them.
 On commit ``b93eebe``, which marks release 1.0, it took 1,280 s with the
-machine otherwise idle, and passed.
+machine otherwise idle, and passed. On commit ``1b247b6``, with the tile's
+own bench and the extended top bench, it took 1,599 s beside a DRC draw of
+the top and the tile's ``--release`` run, and passed.
 Commit ``dce8f0f`` took 1,305 s, and ``d03c8e0``, before the proof of the
 tile's register copies, 1,172 s.
 
