@@ -60,7 +60,9 @@ Not run
 
 * The DRC deck ran on the windows of the sign-off draw and of further draws,
   not on the whole die: 372 of the top's 960 windows in four draws, 57 of the
-  tile's 60 in five (``drc_coverage.rst``).
+  tile's 60 in five (``drc_coverage.rst``). Draws on the same layouts after
+  the release raised this to 543 of the top's windows in ten draws and all
+  of the tile's in 13, with no marker in a judged rule.
 * No LVS with device extraction: the kit has no LVS deck, and sign-off's
   ``lvs`` traces metal and vias to the cells' pins.
 * No metal density or fill rules: none are configured for the platform.
