@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 5210                     # outline at 58% utilization, fixed at RTL freeze (54 x 96.4 um)
+
+[[goal]]
+figure = "power_mw"
+max = 6.46                     # stream power, 10% below release 1.0's 7.18 mW

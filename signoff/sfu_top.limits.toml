@@ -105,3 +105,7 @@ min = 8
 [[goal]]
 figure = "die_area_um2"
 max = 92160                    # 480 x 192 um outline, fixed at RTL freeze
+
+[[goal]]
+figure = "power_mw"
+max = 116.3                    # stream power with tiles and SRAMs, 10% below release 1.0's 129.2 mW
