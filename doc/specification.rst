@@ -220,7 +220,8 @@ at about 740 ps of logic each:
 ===== ============================================== ==========================================
 stage transcendental lane                            interpolation quad
 ===== ============================================== ==========================================
-T2    half select, dx * dx and c1 * dx in carry-save  MA * x and MB * y in carry-save, the rows
+T1    half select of the table word                  none
+T2    dx * dx and c1 * dx in carry-save              MA * x and MB * y in carry-save, the rows
                                                       for x+1 and y+1, Emax and shift amounts
 T3    carry-propagate adds                           carry-propagate adds, alignment shifts
 T4    c2 * sq and c1 * dx in one carry-save tree      the three-term sum of each pixel
@@ -434,7 +435,17 @@ the pin while ``test_mode`` is 0: in ``func`` the pin reaches only the
 synchronizer's async-clear flops.
 
 Data registers of each pipeline stage are clocked through ``sfu_clock_gate``,
-enabled by the stage's valid bit, with ``scan_en`` as test enable. The
+enabled by the stage's valid bit, with ``scan_en`` as test enable. Where one
+operation class alone reads a register, the class bit joins the enable. The
+tile's T1 thus has a quad register for interpolation and a lane register with
+the selected half of the table word for transcendental items, and its T2 has
+a copy of the first product rows for the evaluator beside the lanes' rows, so
+that the logic of one class holds still while the other runs. The quad
+register keeps the last quad through transcendental items, which is safe
+because only the lanes read it and they load only after a quad. Each table
+SRAM's clock is gated by its enable (``sfu_table_ram``), so that it is
+clocked only for a transcendental lane or a table command, and it holds its
+read word in between as before. The
 exception is each slot's IN register, whose gate opens in every cycle in which
 a warp could be accepted (the slot's copy of the ready register), so that
 ``op_valid`` need not cross the die to reach it. A word loaded there without a
@@ -447,8 +458,12 @@ them from seeing it.
 Power
 -----
 
-The design has one supply, VDD and VSS. Each table SRAM is counted at 4 mW. The
-rest comes from the testbench's sustained workload run on the final netlist.
+The design has one supply, VDD and VSS. Each table SRAM is counted at the
+requirement's 4 mW, and sign-off adds the kit model's clock-pin energy
+(1.345 pJ an edge, about 2.9 mW for an SRAM clocked in every cycle) on top.
+Power and IR drop are therefore over-stated against the requirements, and both
+stay estimates. The rest comes from the testbench's sustained workload run on
+the final netlist.
 Of the 2.5% static drop allowed on each rail, the tile is given 0.7% and the top
 1.8%. The tile's drop is taken from its M6 pins. The top's is taken from feed
 points that stand for the SM grid's bumps, one per rail every 50 um on the M9

@@ -20,7 +20,6 @@ module sfu_tile #(
   logic                 t1_valid;
   logic [9:0]           t1_interp;
   logic                 t1_second;
-  logic                 front_load;
   logic                 trans_start;
   logic                 lane_start;
   logic                 t2_trans;
@@ -35,11 +34,14 @@ module sfu_tile #(
   logic [LANES-1:0]     t6_format;
   logic [LANES-1:0]     t7_format;
 
-  // input register
-  logic                 t1_clk;
-  logic [127:0]         t1_data;
-  logic [127:0]         t1_coef;
-  logic [2:0]           t1_half;
+  // input registers
+  logic                 t1_quad_clk;
+  logic                 t1_lane_clk;
+  logic [127:0]         t1_quad;
+  logic [31:0]          t1_lane;
+  logic [27:0]          t1_c0;
+  logic [20:0]          t1_c1;
+  logic [14:0]          t1_c2;
 
   // lane and quad fields
   logic [27:0]          c0;
@@ -78,7 +80,14 @@ module sfu_tile #(
   logic [B_ROWS-1:0][41:0] b_sum;
   logic [B_ROWS-1:0][41:0] b_carry;
 
-  logic                 t2_clk;
+  logic                 t2_poly_clk;
+  logic                 t2_lane_clk;
+  logic [33:0]          t2_square_sum;
+  logic [33:0]          t2_square_carry;
+  logic [41:0]          t2_linear_sum;
+  logic [41:0]          t2_linear_carry;
+  logic [33:0]          square_product;
+  logic [41:0]          linear_product;
   logic [1:0][41:0]     t2_a_sum;
   logic [1:0][41:0]     t2_a_carry;
   logic [B_ROWS-1:0][41:0] t2_b_sum;
@@ -152,7 +161,6 @@ module sfu_tile #(
     assign t1_second = 1'b0;
   end
 
-  assign front_load = t1_valid || t1_second;
   assign trans_start = t1_valid && !t1_interp[9];
   assign lane_start = (t1_valid && t1_interp[9]) || t1_second;
 
@@ -164,27 +172,36 @@ module sfu_tile #(
     end
   end
 
-  // t1: input register
-  sfu_clock_gate u_gate_t1 (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(t1_clk));
+  // t1: input registers
+  // Each class loads its own register, so that the other class's logic holds
+  // still. The quad register keeps the last quad through transcendental
+  // items, which only the lanes read, and those load after a quad alone.
+  sfu_clock_gate u_gate_t1_quad (.clk(clk), .enable(in_valid && in_interp), .test_enable(scan_en), .gated_clk(t1_quad_clk));
+  sfu_clock_gate u_gate_t1_lane (.clk(clk), .enable(in_valid && !in_interp), .test_enable(scan_en), .gated_clk(t1_lane_clk));
 
-  always_ff @(posedge t1_clk) begin
-    t1_data <= in_data;
-    t1_coef <= coef_data;
-    t1_half <= {3{in_data[17]}};
+  always_ff @(posedge t1_quad_clk) begin
+    t1_quad <= in_data;
   end
 
   // half of the table word
-  assign c0 = t1_half[0] ? t1_coef[127:100] : t1_coef[63:36];
-  assign c1 = t1_half[1] ? t1_coef[99:79] : t1_coef[35:15];
-  assign c2 = t1_half[2] ? t1_coef[78:64] : t1_coef[14:0];
-  assign dx = t1_data[16:0];
+  always_ff @(posedge t1_lane_clk) begin
+    t1_lane <= in_data[31:0];
+    t1_c0 <= in_data[17] ? coef_data[127:100] : coef_data[63:36];
+    t1_c1 <= in_data[17] ? coef_data[99:79] : coef_data[35:15];
+    t1_c2 <= in_data[17] ? coef_data[78:64] : coef_data[14:0];
+  end
+
+  assign c0 = t1_c0;
+  assign c1 = t1_c1;
+  assign c2 = t1_c2;
+  assign dx = t1_lane[16:0];
 
   // quad operands
-  assign a_word = t1_data[31:0];
-  assign b_word = t1_data[63:32];
-  assign c_word = t1_data[95:64];
-  assign x = t1_data[111:96];
-  assign y = t1_data[127:112];
+  assign a_word = t1_quad[31:0];
+  assign b_word = t1_quad[63:32];
+  assign c_word = t1_quad[95:64];
+  assign x = t1_quad[111:96];
+  assign y = t1_quad[127:112];
 
   assign a_exponent = a_word[30:23];
   assign b_exponent = b_word[30:23];
@@ -272,9 +289,19 @@ module sfu_tile #(
   end
 
   // t2: carry-save products
-  sfu_clock_gate u_gate_t2 (.clk(clk), .enable(front_load), .test_enable(scan_en), .gated_clk(t2_clk));
+  // The evaluator takes its own copy of the first rows, so that the lanes'
+  // registers and the logic behind them hold still in transcendental items.
+  sfu_clock_gate u_gate_t2_poly (.clk(clk), .enable(trans_start), .test_enable(scan_en), .gated_clk(t2_poly_clk));
+  sfu_clock_gate u_gate_t2_lane (.clk(clk), .enable(lane_start), .test_enable(scan_en), .gated_clk(t2_lane_clk));
 
-  always_ff @(posedge t2_clk) begin
+  always_ff @(posedge t2_poly_clk) begin
+    t2_square_sum <= a_sum[0][33:0];
+    t2_square_carry <= a_carry[0][33:0];
+    t2_linear_sum <= b_sum[0];
+    t2_linear_carry <= b_carry[0];
+  end
+
+  always_ff @(posedge t2_lane_clk) begin
     t2_a_sum <= a_sum;
     t2_a_carry <= a_carry;
     t2_b_sum <= b_sum;
@@ -283,6 +310,9 @@ module sfu_tile #(
   end
 
   // t3: carry-propagate adds
+  assign square_product = t2_square_sum + t2_square_carry;
+  assign linear_product = t2_linear_sum + t2_linear_carry;
+
   for (genvar row = 0; row < 2; row++) begin : g_a_product
     assign a_products[row] = t2_a_sum[row] + t2_a_carry[row];
   end
@@ -301,12 +331,12 @@ module sfu_tile #(
     .load_t5(t4_trans),
     .c0(c0),
     .c2(c2),
-    .exponent_offset(t1_data[27:18]),
-    .sign(t1_data[28]),
-    .special(t1_data[30:29]),
-    .log_flag(t1_data[31]),
-    .square(a_products[0][33:17]),
-    .linear(b_products[0]),
+    .exponent_offset(t1_lane[27:18]),
+    .sign(t1_lane[28]),
+    .special(t1_lane[30:29]),
+    .log_flag(t1_lane[31]),
+    .square(square_product[33:17]),
+    .linear(linear_product),
     .magnitude(poly_magnitude),
     .exponent_base(poly_base),
     .result_sign(poly_sign),

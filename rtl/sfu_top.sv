@@ -162,6 +162,7 @@ module sfu_top
 
   sfu_table_ram u_ram_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[0]),
     .write(ram_write[0]),
     .address(ram_address[0]),
@@ -207,6 +208,7 @@ module sfu_top
 
   sfu_table_ram u_ram_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[1]),
     .write(ram_write[1]),
     .address(ram_address[1]),
@@ -252,6 +254,7 @@ module sfu_top
 
   sfu_table_ram u_ram_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[2]),
     .write(ram_write[2]),
     .address(ram_address[2]),
@@ -297,6 +300,7 @@ module sfu_top
 
   sfu_table_ram u_ram_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[3]),
     .write(ram_write[3]),
     .address(ram_address[3]),
@@ -342,6 +346,7 @@ module sfu_top
 
   sfu_table_ram u_ram_4 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[4]),
     .write(ram_write[4]),
     .address(ram_address[4]),
@@ -387,6 +392,7 @@ module sfu_top
 
   sfu_table_ram u_ram_5 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[5]),
     .write(ram_write[5]),
     .address(ram_address[5]),
@@ -432,6 +438,7 @@ module sfu_top
 
   sfu_table_ram u_ram_6 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[6]),
     .write(ram_write[6]),
     .address(ram_address[6]),
@@ -477,6 +484,7 @@ module sfu_top
 
   sfu_table_ram u_ram_7 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[7]),
     .write(ram_write[7]),
     .address(ram_address[7]),
