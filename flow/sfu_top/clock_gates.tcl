@@ -2,7 +2,8 @@
 # gates gathered at op_valid at the east end, far from the registers that they
 # clock. Each clock gate moves to the centre of its registers, which puts the
 # long wire on its enable, where the op_valid budget counts it, and keeps the
-# gated branch short for the tree. Detailed placement legalizes it.
+# gated branch short for the tree. An SRAM's gate goes to its clock pin.
+# Detailed placement legalizes them.
 set block [ord::get_db_block]
 
 set moved 0
@@ -23,6 +24,9 @@ foreach inst [$block getInsts] {
       continue
     }
     set box [$sink getBBox]
+    if {[[$sink getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    }
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     incr sinks

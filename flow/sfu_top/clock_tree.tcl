@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] slots.tcl]
 # of two, one and half a slot pitch reach one tap per slot, so every tap sees
 # the same wire and the same number of buffers. The tree builder keeps this
 # part, which is fixed, and grows a balanced tree under each tap, through the
-# clock gates and against the tile's own insertion delay. The SRAM clock pins
-# stay off until the tree stands, because the builder would put them on a
-# macro tree of their own.
+# clock gates and against the tile's own insertion delay. The SRAMs' clock
+# gates stay off until the tree stands, because the builder would put the
+# SRAM pins behind them on a macro tree of their own.
 set tree_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 
@@ -30,7 +30,7 @@ set port_net [[$block findBTerm clk] getNet]
 set sinks {}
 set sram_clocks 0
 foreach iterm [$port_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+  if {[regexp {^u_ram_\d+\.} [[$iterm getInst] getName]]} {
     incr sram_clocks
   } else {
     lappend sinks $iterm
@@ -97,7 +97,7 @@ foreach iterm $sinks {
   set slot [expr {max(0, min($slot_count - 1, int(round(($x - $first_tap) / $slot_pitch))))}]
   $iterm connect [lindex $taps $slot]
 }
-puts "clock tree: [llength $sinks] sinks on $slot_count taps, $sram_clocks SRAM clock pins held off"
+puts "clock tree: [llength $sinks] sinks on $slot_count taps, $sram_clocks SRAM clock gates held off"
 
 # The hand-placed part is legalized and then fixed, so that the tree builder
 # and the repairs leave it standing.

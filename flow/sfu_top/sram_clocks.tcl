@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 # from the latest net of the tap's tree, ahead of every clock gate, that is
 # still early enough, so that the SRAM's 25 fF pin slows no register's branch.
 # That buffer is RVT, like the clock gates ahead of the registers, so that the
-# lead is about the same at SS as at FF. Delay buffers make up the rest.
+# lead is about the same at SS as at FF. It drives the SRAM's clock gate,
+# which stands at the pin, and delay buffers after the gate make up the rest.
 set block [ord::get_db_block]
 set sram_lead 40.0
 set tolerance 6.0
@@ -20,7 +21,16 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm clk]
   set pin_name [$inst getName]/clk
-  if {[$clock_pin getNet] ne "NULL"} {
+  set gate_clock ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+      set gate_clock [[$iterm getInst] findITerm CLK]
+    }
+  }
+  if {$gate_clock eq ""} {
+    error "sram clock: no clock gate drives $pin_name"
+  }
+  if {[$gate_clock getNet] ne "NULL"} {
     continue
   }
   set target [expr {[flop_arrival "u_feeder_$slot.*" fast] - $sram_lead}]
@@ -33,7 +43,7 @@ foreach inst [$block getInsts] {
   set pin_net [odb::dbNet_create $block sram_clock_$slot]
   $pin_net setSigType CLOCK
   [$driver findITerm Y] connect $pin_net
-  $clock_pin connect $pin_net
+  $gate_clock connect $pin_net
   $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $driver setPlacementStatus PLACED
   set input [$driver findITerm A]
