@@ -11,3 +11,10 @@ EQUIVALENCE = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) sh tools/equivalen
 # place and route under the stock flow
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit
+
+# laypnr's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit asks for and sign-off timing does not model. At
+# the top that took 7,674 buffers after global routing, a sixth of its own
+# power on the stream. The top's global-route hook sources this file; the
+# PNR_AIM_PARTS variable did not reach the repair.
+TOP_ROUTER_SETTINGS = $(abspath tools/router_top.tcl)
