@@ -3,3 +3,6 @@
 # stage wrote, which leaves it out, so repair after global routing would no
 # longer see those paths.
 set ::sta_preset_clear_arcs_enabled 1
+
+# settings of the router in use, named by the tools' make include
+source $::env(ROUTER_SETTINGS_TCL)

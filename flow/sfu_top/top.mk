@@ -36,7 +36,7 @@ export TILE_GDS = $(if $(filter $(TILE_FINAL_VIEWS),$(TILE_VIEWS)),$(wildcard $(
 FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_TOP_DIR)/config.mk \
 	WORK_HOME=$(TOP_WORK) \
-	OPENROAD_EXE=$(PNR_EXE) \
+	OPENROAD_EXE=$(PNR_EXE) ROUTER_SETTINGS_TCL=$(TOP_ROUTER_SETTINGS) \
 	$(if $(FLOW_DONT_USE),DONT_USE_CELLS="$(FLOW_DONT_USE)") \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -96,7 +96,8 @@ $(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl
 $(STAMP_DIR)/top-detail-place.sha: STAMP_FILES = $(FLOW_TOP_DIR)/config.mk $(FLOW_TOP_DIR)/post_place.tcl \
 	$(FLOW_TOP_DIR)/../common/clone_registers.tcl
 $(STAMP_DIR)/top-cts.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
-	clock_balance.tcl sram_clocks.tcl scan_order.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl)
+	clock_balance.tcl sram_clocks.tcl scan_order.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl) \
+	$(TOP_ROUTER_SETTINGS)
 $(STAMP_DIR)/top-final.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,final_report.tcl picture.tcl)
 $(STAMP_DIR)/top-views.sha: STAMP_FILES = $(TOP_SDC) $(FLOW_TOP_DIR)/views.tcl
 
