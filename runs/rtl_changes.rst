@@ -121,3 +121,64 @@ Checks on this RTL: the testbench at both levels
 (``signoff run signoff/sfu_tile.toml --only lock,design,bench`` and the same
 for ``sfu_top``) and the equivalence of the synthesized tile and its RTL
 (``make equivalence-tile``, EQUIVALENT). The top's mutants were not rerun.
+
+Stream power
+------------
+
+The breakdown of the release's stream power (``power.rst``) showed three
+places where the tile and the table SRAMs spend power that the function does
+not need:
+
+* The tile's input register and T2 products were clocked at every valid
+  cycle, and 85% of the edges of ``t1_data`` and up to 80% of those of the T2
+  registers left them unchanged. The second product rows and ``t2_c_fraction``
+  serve only the lanes.
+* In transcendental work the lanes' logic kept toggling (1.02 mW of the
+  segment's 6.20 mW), because it hangs on ``t1_data`` and on the T2 rows that
+  the evaluator shares with the lanes.
+* Each SRAM was clocked at every cycle, and its kit model charges the clock
+  edge whether or not ``ce_in`` is high (3.17 mW on the 13.8% of edges that
+  read nothing).
+
+The tile's T1 now has a quad register (``t1_quad``), loaded for an
+interpolation quad, and a lane register (``t1_lane``) with the selected half of
+the table word (``t1_c0``, ``t1_c1``, ``t1_c2``), loaded for a transcendental
+lane. The half select moves from T2 into the load of T1, which halves the
+coefficient register and drops ``t1_half``. The quad register keeps the last
+quad through transcendental items, which only the lanes read, and the lanes
+load only after a quad. In T2 the evaluator takes its own copy of the first
+rows (``t2_square_*``, bits 33 to 0 of the squarer's row, and
+``t2_linear_*``), gated by ``trans_start``, while the lanes' rows and
+``t2_c_fraction`` are gated by ``lane_start``. Each class's logic thus starts
+at registers that hold still while the other class runs. ``sfu_table_ram``
+gates the SRAM's clock by its enable, so that the SRAM is clocked only for a
+transcendental lane or a table command. The SRAM holds its read word while
+``ce_in`` is low, so the read data are unchanged.
+
+=============================== ============== ==================
+tile                            release        this RTL
+=============================== ============== ==================
+synthesized cells               16,262         16,575
+registers                       3,098          3,213
+synthesized area um2            2,377.3        2,429.4
+clock gates                     34             36
+=============================== ============== ==================
+
+The new registers are the evaluator's copy of the first rows (152 bits less
+constants) against 64 coefficient bits and ``t1_half`` dropped. On the first
+layouts of this RTL (tile and top flows of 02:36 and 02:51, build in the
+working tree) the tile's stream power is 5.53 mW against 7.18 mW, with its
+lanes at 0.26 mW each against 0.49 mW, the input register at 0.48 mW against
+0.87 mW and the T2 products at 1.61 mW against 1.92 mW
+(``python3 scripts/power/breakdown.py --level tile`` on that run's power
+check). The SRAMs' Liberty power at the top falls from 24.72 to 21.43 mW.
+
+Checks on this RTL: the testbench at both levels (``make bench``: lock,
+design, bench and coverage of ``sfu_top``, lock, design and bench of
+``sfu_tile``, all passing), the equivalence of the synthesized tile and its
+RTL (``make equivalence-tile``, EQUIVALENT), the tile's whole sign-off on its
+first layout (every check but ``record`` passing, which compares with the
+release's figures; setup +35.6 ps, hold +8.7 ps) and ``make own-checks`` on
+both first layouts (all passing; stage balance within 47.7 ps of the slowest
+stage against the 90 ps limit, so 42.3 ps in hand). The final figures are
+those of the clean run in ``release_1.1.rst``.

@@ -256,6 +256,7 @@ if {$design eq "sfu_top" && [llength $tiles]} {
 # synchronizers, whose scan input is tied to their data input and so may share
 # a net with the chain, and the layout's copies of steering registers
 # (_copyN), which share every input net with their original, buffers aside.
+# The kit's delay cells (HB) count as buffers, since repair also uses them.
 # At the top, chain 2t+k passes through tile t's chain k.
 proc behind_buffers {net} {
   while {$net ne "NULL"} {
@@ -265,7 +266,7 @@ proc behind_buffers {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -287,7 +288,7 @@ proc readers {net} {
     set exempt [off_chain $inst]
     if {([string match SDFH* $master] && $pin eq "SI" && !$exempt) || ($master eq "sfu_tile" && [string match scan_in* $pin])} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[readers [$output getNet]]
@@ -306,7 +307,7 @@ proc reaches_port {net name} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} {
           return 1
