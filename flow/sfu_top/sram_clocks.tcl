@@ -13,6 +13,7 @@ set sram_lead 40.0
 set tolerance 6.0
 set delay_cell BUFx2_ASAP7_75t_L
 set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
@@ -33,6 +34,10 @@ foreach inst [$block getInsts] {
   if {[$gate_clock getNet] ne "NULL"} {
     continue
   }
+
+  # The RTL's gate is the smallest, whose edge at the SRAM's 25 fF pin was
+  # 386 ps at SS against the 320 ps slew limit.
+  [$gate_clock getInst] swapMaster $gate_master
   set target [expr {[flop_arrival "u_feeder_$slot.*" fast] - $sram_lead}]
 
   # the SRAM's own buffer beside its pin
