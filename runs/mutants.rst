@@ -82,3 +82,45 @@ after a quad. There T1 and the T2 products are frozen, so the lanes compute
 the same quad again and write the same words, and any reset clears
 ``t1_interp``. This is read from the RTL and was not proved; the sign-off
 command's own proof did not decide it within its time.
+
+Release 1.1 RTL
+---------------
+
+The RTL of release 1.1 clocks the tile's T1 and T2 registers by operation
+class (``rtl_changes.rst``, Stream power), so the draws hold new mutants on
+the clock-gate enables. The testbench and its vectors are locked for this
+release, so no test was added.
+
+========================= ============== ===================== =======================
+run                       all modules    control logic         survivors
+========================= ============== ===================== =======================
+clean run 03:04           30 of 30, 6    19 of 20 (95%), 96,   99
+                          set aside      100, 105 set aside
+clean run 04:15 (release  29 of 30       18 of 20 (90%), 96,   6, 99, 105
+1.1)                                     100 set aside
+========================= ============== ===================== =======================
+
+Both runs drew from the same netlist, with the same numbered mutants. The
+check's rule set mutants 6 and 105 aside in the first run and counted them in
+the second. By the design's own bench alone, which binds at a release, the
+second run caught 29 of 30 (96.7%) and 15 of 20 control mutants (75%), against floors of
+85% and 70%. All three survivors are listed misses, each read from the RTL
+and not proved:
+
+* 99, ``t1_valid`` stuck at 1 in ``lane_start`` (``rtl/sfu_tile.sv`` line
+  165), is mutant 98 of the earlier draws. After a quad, T1's quad register
+  and the class bits hold still, so the lanes' T2 rows load the same
+  products again and the lanes write the same words.
+* 6, ``scan_en`` stuck at 1 at the test enable of ``u_gate_t1_quad``, keeps
+  the quad register clocked at every cycle. It then also takes the words of
+  transcendental lanes and of idle cycles, which no logic reads: the lanes
+  load only in the cycle after a quad, when the register holds that quad,
+  and the evaluator's operands select ``t1_lane`` while ``t1_interp`` is 0.
+* 105, ``!in_interp`` stuck at 1 in the enable of ``u_gate_t1_lane``,
+  loads the lane register and the coefficients for quads too. The evaluator
+  loads only after a transcendental lane, which loads them again, and the
+  squarer's and the c1 array's operands select the quad while ``t1_interp``
+  is 1.
+
+Mutants 6 and 105 change only which cycles a register is clocked in, which
+is the power that release 1.1 recovers. No test at the ports can see them.

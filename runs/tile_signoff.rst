@@ -1,18 +1,77 @@
 Tile back end and sign-off
 ==========================
 
-The tile of the release is that of the clean ``make signoff
-SIGNOFF_RECORD=--record`` of 16:12 on 24 December (commit ``9da30b0``, empty
-``build/``, 4 threads for the layout, 8 for sign-off). ``make final-tile``
-took it from synthesis to GDS, ``make views-tile`` wrote its views one corner
-to a session, and ``signoff run signoff/sfu_tile.toml -j 8 --record`` ran
-whole and ended in SIGNOFF PASS. The clean run of 15:31 (commit ``d331548``)
-built the same tile: its database is identical and its GDS equal to this one
-by a layout compare, and its sign-off gave the same figures. The sections
-after this one keep the records of the earlier layouts.
+The tile of release 1.1 is that of the clean ``make signoff
+SIGNOFF_RECORD=--record`` of 04:15 on 25 December (commit ``d25f4d3``,
+empty ``build/``, 4 threads for the layout, 8 for sign-off), on the RTL whose
+T1 and T2 registers are clocked by operation class (``rtl_changes.rst``,
+Stream power). The clean run of 03:04 (commit ``115e9b0``) built the same
+tile: its DEF is identical and its GDS equal to this one but for the dates
+in its headers, and its sign-off gave the same figures except the
+mutants check's, which set aside two mutants there by its rule and counted
+them as survivors here (``mutants.rst``). The section
+"Release 1.0 run" and those after it keep the records of the earlier
+layouts.
 
-Release run
------------
+Release 1.1 run
+---------------
+
+::
+
+  SIGNOFF PASS sfu_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults, record
+  figures: synth_cells=16575 die_area_um2=5205.1 core_area_um2=4884.9
+  cell_area_um2=2900.3 wire_length_um=84094 power_mw=5.5335 period_ns=0.938
+  setup_slack_ns=0.035562 hold_slack_ns=0.008729 timed_endpoints=13094
+
+====================== ============ ============ ================
+figure                 release 1.0  release 1.1  limit
+====================== ============ ============ ================
+setup slack, SS        +28.7 ps     +35.6 ps     0
+hold slack, FF         +9.5 ps      +8.7 ps      0
+clock skew             12.8 ps      19.0 ps      --
+clock latency, SS      229.0 ps     225.3 ps     --
+port-register skew     6.8 ps       7.5 ps       46.9 ps
+clock slew             26.1 ps      27.1 ps      60 ps
+power, stream, TT      7.18 mW      5.53 mW      6.46 mW (goal)
+static IR drop         0.26% VDD,   0.26% VDD,   0.7% a rail
+                       0.28% VSS    0.29% VSS
+utilization            59.2%        60.0%        58% (estimate)
+die area               5,205.1 um2  5,205.1 um2  5,210 um2
+DRC markers            0            0            0 beyond stock
+mutants caught         100%         96.7%        85%
+====================== ============ ============ ================
+
+The own checks on this layout, from the same ``make signoff``, pass: stage
+balance (T2 to T8 within 47.7 ps, limit 90 ps, so 42.3 ps in hand), control
+fanout (25 loads at most), SLVT share (0%), the scan shift through both
+chains, the floorplan and scan targets, the four-state reset and the reset
+fan-out; and each failed on its bad input. The mutants' survivors are listed
+in ``mutants.rst``.
+
+========= ======= ====== ======== =========== =========================================
+stage     regs    slack  needs    spread      endpoint
+========= ======= ====== ======== =========== =========================================
+T1        234     173.9  764.1    shown only  ``t1_c1[2]``
+T2        821     36.1   901.9                ``t2_b_sum[79]``
+T3        741     58.7   879.3                ``g_lane[1].u_lane.t3_b_term[17]``
+T4        409     31.3   906.7    slowest     ``g_lane[3].u_lane.t4_total[29]``
+T5        318     48.4   889.6                ``u_poly.t5_polynomial[31]``
+T6        266     79.0   859.0    fastest     ``g_format[1].u_format.t6_magnitude[52]``
+T7        296     73.1   864.9                ``g_format[3].u_format.t7_exponent[8]``
+T8        128     50.3   887.7                ``u_format_shared.t8_result[6]``
+========= ======= ====== ======== =========== =========================================
+
+T1 now holds logic (the half select of the table word) and is shown, but
+its registers load from the ports and are left out of the spread. T2 holds
+the evaluator's copy of the first product rows beside the lanes' rows, 821
+registers against 671.
+
+Release 1.0 run
+---------------
+
+The tile of release 1.0 is that of the clean ``make signoff`` of 16:12 on 24
+December (commit ``9da30b0``).
 
 ::
 
