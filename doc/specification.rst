@@ -9,7 +9,7 @@ lanes. Interpolation warps carry eight 2x2 quads, and each tile evaluates the
 plane equation for the four pixels of its quad in one cycle. The design is
 built on ASAP7 for a core clock of 938 ps (1,066 MHz) at the SS corner.
 
-The ports, registers and ordering rules are given in :doc:`interface`. This
+The ports, registers and ordering rules are given in ``interface.rst``. This
 document gives the function, the arithmetic that the C reference model
 (``model/``) implements bit for bit, the pipeline, the floorplan and the
 clocking. The RTL is equal to the model for every input, so any difference
@@ -117,7 +117,8 @@ log2      NaN: NaN.              index = 256 + m[22:16], dx = {m[15:0], 0},     
           +inf, or E >= 134      M >> (127 - E), 0 for E = 0.
           with s = 0: +inf.      Xs = X, negated when s = 1 (32 bits).
           -inf, or E >= 134      n = Xs >>> 23, fr = Xs[22:0].
-          with s = 1: +0.        index = 384 + fr[22:17], dx = fr[16:0], sign = 0
+          with s = 1: +0.        index = 384 + fr[22:17], dx = fr[16:0],
+                                 sign = 0
 sin, cos  NaN or inf: NaN.       R = (M << (E - 125)) mod 2^25 for E >= 125,      0
                                  else M >> (125 - E), 0 for E = 0.
                                  R negated modulo 2^25 when s = 1.
@@ -143,7 +144,7 @@ integer arithmetic::
     P  = 0 if P < 0
     f  = P >> 13, limited to 2^30 - 1             value f * 2^-29
 
-For log2 the result is V = K * 2^29 + f, with sign V < 0 and magnitude |V|,
+For log2 the result is V = K * 2^29 + f, with sign V < 0 and magnitude abs(V),
 taken with X = -29 below. For the other functions the magnitude is f, the sign
 is the lane's and X = K - 29.
 
@@ -170,7 +171,7 @@ non-zero term is aligned as::
     T' = (T * 2^10) >> (Emax - E)            0 when Emax - E >= 51
 
 and the terms are summed with their operands' signs into S. The result has sign
-S < 0, magnitude |S| and X = Emax - 164.
+S < 0, magnitude abs(S) and X = Emax - 164.
 
 Rounding and range
 ------------------
@@ -203,7 +204,7 @@ loaded at edge 1+k+q for quarter q, with the logic that ends there.
 edge            transcendental, quarter q                      interpolation
 =============== ============================================== ==================================
 0               IN holds the warp, tag, mask and opcode        same
-1+q             the SRAM takes lane 4t+q's set word address;    the quad enters the band's
+1+q             the SRAM takes lane 4t+q's set word address,   the quad enters the band's
                 the feeder's lane register takes its fields    interpolation register (edge 1)
 2+q to 9+q      tile stages T1 to T8                           T1 to T8 at edges 2 to 9
 10 to 12        quarters 0 to 2 wait in the gather register    three delay registers
@@ -407,15 +408,15 @@ clear the table address, the data words or the read selection, which the core
 may still be reading for a command that it has already taken. Warps keep
 flowing.
 
-============ ============================================ ==========================================
-reset        minimum length                               reason
-============ ============================================ ==========================================
-``rst_n``    2 ``clk`` cycles, no condition on            the async flops clear at once and the
-             ``reg_clk``                                  synchronous reset then lasts 4 edges
-``reg_rst_n`` 4 ``reg_clk`` cycles, and at least 12 ``clk`` a command that the core has taken
-             cycles                                       completes and raises its acknowledge
-                                                          before the register side leaves reset
-============ ============================================ ==========================================
+============= ============================================== ==========================================
+reset         minimum length                                 reason
+============= ============================================== ==========================================
+``rst_n``     2 ``clk`` cycles, no condition on              the async flops clear at once and the
+              ``reg_clk``                                    synchronous reset then lasts 4 edges
+``reg_rst_n`` 4 ``reg_clk`` cycles, and at least 12 ``clk``  a command that the core has taken
+              cycles                                         completes and raises its acknowledge
+                                                             before the register side leaves reset
+============= ============================================== ==========================================
 
 Scan and clock gating
 ---------------------
@@ -474,7 +475,9 @@ The top's grid is sized for the workload's sustained stream, 129 mW at 0.7 V,
 or 185 mA on each rail. The eight tiles draw 80 mA of it through their M6 pins,
 the eight SRAMs 81 mA through their M4 pins, and the top's own cells 23 mA,
 densest in the IN and OUT register rows along the south edge. Each bump then
-feeds about 5 mA into its 50 um square, and the top's 1.8% is 12.6 mV.
+feeds about 5 mA into its 50 um square, and the top's 1.8% is 12.6 mV. The
+stream of release 1.1 draws 111.5 mW from the same grid, which drops
+0.56% on VDD and 0.89% on VSS.
 
 A mesh of straps of width w at a pitch p for each rail has a sheet resistance
 of 0.40 ohm x p / w on M8 and M9, and a bump's current I spreads through it

@@ -30,7 +30,8 @@ and ``t1_interp`` count as control, the input register is ``t1_data``,
 the array and reduce logic ahead of them. At the top, the register port
 includes both reset synchronizers, and the cells that drive the tiles' and
 SRAMs' pins count with the tiles and SRAMs. An edge is idle when the flop's
-Q (or QN) does not change on it, and an SRAM's edge when its ``ce_in`` is low.
+Q (or QN) does not change on it. An SRAM's idle edges are those beyond
+the cycles in which its ``ce_in`` is high, counted by its duty.
 The power of idle edges is the clock-pin part times the share of idle edges.
 Register groups merge lanes, slots and feeders (``[*]``, ``_*``).
 
@@ -314,3 +315,178 @@ The tables were written by ``python3 scripts/power/breakdown.py
 --segment mixed=/var/cache/vejle-sfu/power_analysis/mixed``. All figures are
 estimates, because the SRAM model is abstract. Each SRAM counts its kit
 model's clock energy on top of the requirement's 4 mW.
+
+Release 1.1
+-----------
+
+The same generator read the power run of the clean ``make signoff`` of
+04:15 on 25 December (commit ``d25f4d3``), on the RTL and flow of release
+1.1 (``rtl_changes.rst``, Stream power; ``top_signoff.rst``, Release 1.1
+run). The segment runs were not repeated.
+
+================================ ============ ============ =======
+figure, mW                       release 1.0  release 1.1  change
+================================ ============ ============ =======
+tile                             7.177        5.533        -22.9%
+tile input register              0.872        0.479        -45%
+tile T2 products                 1.918        1.611        -16%
+tile lanes, four                 1.969        1.032        -48%
+tile flop clock pins             1.731        1.311        -24%
+tile clock tree                  0.981        0.815        -17%
+top                              129.16       111.52       -13.7%
+eight tiles                      57.42        44.27        -23%
+SRAMs, Liberty                   24.72        21.43        -13%
+top slew and length repair       2.49         0.08         -97%
+================================ ============ ============ =======
+
+The tile's idle clock edges fell from 934 to 670 a cycle, and the lanes'
+logic from 1.29 to 0.43 mW. The SRAMs' clock pins now take an edge only in
+the cycles in which ``ce_in`` is high. The top's setup repair rose from 1.50
+to 2.25 mW, since the crosstalk buffers had also served as repeaters on the
+long nets into the tiles.
+
+Tile, release 1.1
+~~~~~~~~~~~~~~~~~
+
+=============================== ===== =======
+class                           mW    share %
+=============================== ===== =======
+clock tree buffers              0.815 14.7
+clock gates                     0.031 0.6
+flop clock pins                 1.311 23.7
+flop data                       0.969 17.5
+combinational logic             1.624 29.3
+synthesis buffers and inverters 0.266 4.8
+setup repair (rebuffer, remap)  0.241 4.4
+port buffers                    0.112 2.0
+hold buffers                    0.164 3.0
+total                           5.533 100.0
+=============================== ===== =======
+
+The classes add to 5.533 mW, and the report gives 5.533 mW. Flop clock pins
+take 1.19 fJ an edge on average at 27 ps of clock slew. For the 22 flops whose
+inputs and output never toggle, this estimate is 100.6% of the internal power
+that the run gives them.
+
+====================== ===== ============ ======== ============= ======== =======
+unit                   flops own cells mW logic mW clock tree mW total mW share %
+====================== ===== ============ ======== ============= ======== =======
+input register         223   0.226        0.183    0.070         0.479    8.7
+T2 products            503   0.427        1.068    0.116         1.611    29.1
+evaluator              352   0.637        0.410    0.211         1.257    22.7
+lane 0                 353   0.116        0.109    0.033         0.257    4.7
+lane 1                 353   0.116        0.104    0.039         0.259    4.7
+lane 2                 353   0.115        0.109    0.038         0.261    4.7
+lane 3                 353   0.113        0.107    0.035         0.255    4.6
+shared formatter       172   0.342        0.220    0.108         0.670    12.1
+formatter 1            170   0.055        0.034    0.028         0.117    2.1
+formatter 2            170   0.054        0.033    0.021         0.109    2.0
+formatter 3            170   0.055        0.029    0.023         0.107    1.9
+control                41    0.055        0.003    0.092         0.150    2.7
+scan outputs           0     0.000        0.001    0.000         0.001    0.0
+unattributed (0 cells)                    0.000                  0.000    0.0
+total                  3213                                      5.533    100.0
+====================== ===== ============ ======== ============= ======== =======
+
+================ ===== ===================== ================== ====== ==================
+unit             flops clocked edges a cycle idle edges a cycle idle % idle clock pins mW
+================ ===== ===================== ================== ====== ==================
+input register   223   98.4                  57.5               58.5   0.071
+T2 products      503   176.3                 121.2              68.8   0.155
+evaluator        352   303.3                 194.8              64.2   0.246
+lane 0           353   45.5                  25.1               55.0   0.032
+lane 1           353   45.5                  25.2               55.2   0.032
+lane 2           353   45.5                  25.1               55.2   0.032
+lane 3           353   45.5                  25.4               55.7   0.032
+shared formatter 172   170.4                 118.3              69.4   0.151
+formatter 1      170   21.9                  12.4               56.7   0.016
+formatter 2      170   21.9                  12.4               56.8   0.016
+formatter 3      170   21.9                  12.5               57.1   0.016
+control          41    41.0                  40.0               97.5   0.052
+all flops        3213  1,037.3               669.8              64.6   0.852
+================ ===== ===================== ================== ====== ==================
+
+================================ ===== ===================== ================== ====== ==================
+register group                   flops clocked edges a cycle idle edges a cycle idle % idle clock pins mW
+================================ ===== ===================== ================== ====== ==================
+``u_format_shared.t6_magnitude`` 53    52.5                  37.3               71.0   0.048
+``u_format_shared.t7_magnitude`` 52    51.5                  36.3               70.5   0.047
+``u_poly.t4_quadratic_carry``    45    38.8                  30.9               79.7   0.040
+``t2_linear_carry``              42    36.2                  29.6               81.7   0.039
+``t2_square_carry``              34    29.3                  23.9               81.5   0.031
+``u_poly.t4_quadratic_sum``      45    38.8                  24.2               62.4   0.030
+``t2_linear_sum``                42    36.2                  22.4               61.8   0.028
+``u_poly.t3_linear``             42    36.2                  21.9               60.6   0.027
+``t2_square_sum``                34    29.3                  17.6               60.0   0.022
+``u_format_shared.t8_result``    32    31.7                  17.6               55.5   0.022
+================================ ===== ===================== ================== ====== ==================
+
+Top, release 1.1
+~~~~~~~~~~~~~~~~
+
+==================================================== ====== =======
+class                                                mW     share %
+==================================================== ====== =======
+clock tree buffers                                   2.85   2.6
+clock gates                                          0.18   0.2
+flop clock pins                                      2.82   2.5
+flop data                                            2.41   2.2
+combinational logic                                  1.88   1.7
+synthesis buffers and inverters                      0.63   0.6
+setup repair (rebuffer, remap)                       2.25   2.0
+slew and length repair (load_slew, max_length, wire) 0.08   0.1
+port buffers                                         0.35   0.3
+hold buffers                                         0.38   0.3
+SRAMs, Liberty                                       21.43  19.2
+SRAMs, macro_mw                                      32.00  28.7
+tiles, own runs                                      44.27  39.7
+total                                                111.52 100.0
+==================================================== ====== =======
+
+The classes add to 111.52 mW, and the report gives 111.52 mW. Flop clock pins
+take 1.19 fJ an edge on average at 33 ps of clock slew. For the 274 flops
+whose inputs and output never toggle, this estimate is 101.9% of the internal
+power that the run gives them.
+
+======================= ===== ============ ======== ============= ======== =======
+unit                    flops own cells mW logic mW clock tree mW total mW share %
+======================= ===== ============ ======== ============= ======== =======
+issue                   718   0.79         0.22     0.58          1.58     1.4
+feeders                 2409  1.92         1.97     0.79          4.68     4.2
+collector               4905  2.43         1.37     0.90          4.71     4.2
+register port           322   0.18         0.22     0.31          0.70     0.6
+SRAMs                   0     53.51        1.04     0.13          54.68    49.0
+tiles                   0     44.27        0.74     0.05          45.05    40.4
+scan outputs            0     0.00         0.02     0.00          0.02     0.0
+unattributed (36 cells)                    0.10                   0.10     0.1
+total                   8354                                      111.52   100.0
+======================= ===== ============ ======== ============= ======== =======
+
+=================== ===== ===================== ================== ====== ==================
+unit                flops clocked edges a cycle idle edges a cycle idle % idle clock pins mW
+=================== ===== ===================== ================== ====== ==================
+issue               718   377.1                 258.3              68.5   0.33
+feeders             2409  777.8                 445.1              57.2   0.56
+collector           4905  929.1                 512.0              55.1   0.65
+register port       322   131.9                 131.9              100.0  0.18
+all flops           8354  2,215.9               1,347.2            60.8   1.72
+SRAM clock pins (8)       6.9                   0.0                0.0    0.00
+=================== ===== ===================== ================== ====== ==================
+
+======================================================== ===== ===================== ================== ====== ==================
+register group                                           flops clocked edges a cycle idle edges a cycle idle % idle clock pins mW
+======================================================== ===== ===================== ================== ====== ==================
+``u_collector.gen_slot[*].out_q``                        1024  352.7                 216.4              61.3   0.28
+``u_feeder_*.in_data_q``                                 1024  356.6                 178.5              50.1   0.22
+``u_feeder_*.lane_q``                                    256   220.6                 136.6              61.9   0.17
+``u_collector.gen_slot[*].gen_gather[*].gather_q``       768   165.5                 87.4               52.8   0.11
+``u_issue.gen_stage[*].mask_q``                          416   143.3                 82.6               57.6   0.10
+``u_collector.gen_slot[*].delay_third_q``                1024  132.1                 66.7               50.5   0.08
+``u_collector.gen_slot[*].delay_second_q``               1024  132.1                 66.7               50.5   0.08
+``u_collector.gen_slot[*].gen_four_lanes.delay_first_q`` 1024  132.1                 66.7               50.5   0.08
+``u_feeder_*.interp_q``                                  1024  132.1                 66.2               50.1   0.08
+``u_issue.lane_interp_q``                                43    43.0                  41.1               95.5   0.05
+======================================================== ===== ===================== ================== ====== ==================
+
+These tables were written by ``python3 scripts/power/breakdown.py
+--signoff-dir BUILD/signoff --level both`` on that run's build.

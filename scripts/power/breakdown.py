@@ -763,8 +763,10 @@ def idle_section(run, places):
                          places))
     if run.srams:
         edges = sum(sram.edges for sram in run.srams.values()) * run.period
-        idle = sum(sram.edges * (1 - sram.enable) for sram in run.srams.values()) * run.period
-        power = sum(sram.clock * (1 - sram.enable) for sram in run.srams.values())
+        # edges beyond the cycles in which ce_in is high, by its duty
+        spare = {name: max(sram.edges - sram.enable / run.period, 0.0) for name, sram in run.srams.items()}
+        idle = sum(spare.values()) * run.period
+        power = sum(sram.clock * spare[name] / sram.edges for name, sram in run.srams.items() if sram.edges)
         rows.append(idle_row(f"SRAM clock pins ({len(run.srams)})", "", edges, idle, power, places))
     out = [table(["unit", "flops"] + headers, rows), ""]
 
