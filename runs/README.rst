@@ -42,6 +42,15 @@ top drc draws 16:12      drc           --       --        --       --        0  
 tile mutants 22:14       mutants       --       --        --       --        --    --           ``mutants.rst``
 make signoff 22:27, tile sign-off      +28.7    --        +9.5     --        0     5,205 die    below
 make signoff 22:27, top  sign-off      +28.5    --        +7.0     --        0     92,160 die   below
+tile route 02:36         GDS           +30.2    0         --       --        --    16,575 synth ``rtl_changes.rst``
+top route 02:43          GDS           +32.0    0         --       --        --    --           ``top_signoff.rst``
+top route 02:51          GDS           +43.5    0         --       --        --    --           ``top_signoff.rst``
+tile sign-off 02:57      sign-off      +35.6    --        +8.7     --        0     5,205 die    ``rtl_changes.rst``
+make signoff 03:04, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    below
+make signoff 03:04, top  sign-off      --       --        --       --        --    92,160 die   below
+top route 03:44          GDS           +25.2    0         +10.5    --        --    --           ``top_signoff.rst``
+make signoff 04:15, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    ``release_1.1.rst``
+make signoff 04:15, top  sign-off      +34.9    --        +10.1    --        0     92,160 die   ``release_1.1.rst``
 ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 were replaced by
@@ -99,6 +108,28 @@ empty ``build/``.
   took 99 minutes beside four DRC draws of the release layouts. ``signoff
   run --release`` of the tile then passed on the same build (28 checks,
   00:15 to 00:44), with the row of the project's own in ``signoff/pending``.
+
+The runs of 25 December are on the RTL and flow of release 1.1.
+
+* 03:04, commit ``115e9b0``: the tile passed (SIGNOFF PASS: setup +35.6 ps,
+  hold +8.7 ps, 5.53 mW). The top's own check ``check-floorplan-top`` failed
+  on an HB1xp67 that repair had put between a steering register and its
+  copies, which the check did not count as a buffer (fixed in the check,
+  ``53ad99b``). The top's sign-off failed ``electrical``: the SRAMs' clock
+  gates, ICGx1 from the RTL, gave a 386 ps edge at the SRAMs' pins against
+  320 ps (fixed in the flow, ``d25f4d3``, ICGx4). The run was stopped
+  before the top's DRC and the proof of its copies, since its top layout
+  was no longer the one to sign off.
+* 04:15, commit ``d25f4d3``: the release 1.1 run. SIGNOFF PASS at both
+  levels (tile: setup +35.6 ps, hold +8.7 ps, 5.53 mW; top: setup
+  +34.9 ps, hold +10.1 ps, 111.5 mW, IR 0.56% VDD and 0.89% VSS), 121
+  minutes beside DRC draws and the tile's ``--release`` run. Two own steps
+  failed: the flat hold run in functional mode gave no result in its 900 s
+  (it passed when run again alone on the same build, +9.4 ps in 7
+  minutes), and the proof of the top's 31 register copies ended without an
+  answer. Every other own step passed, and both fault runs
+  (``own-checks-fault``, ``equivalence-top-cloned-fault``) saw their bad
+  inputs fail (``release_1.1.rst``).
 
 A tile from an empty build is the same at every run of the same commit and
 thread count: the runs of 15:31 and 16:12 gave an identical tile database and

@@ -130,3 +130,24 @@ during it, could pass. With two clocks it also leaves out glitches on clocks
 and clears. The top's placed layout before cloning (``3_4_place_resized``)
 proved equal in about 10 s both from power-up and from reset, so the copies
 are what makes the proof hard. Both targets run in ``make signoff``.
+
+Release 1.1
+-----------
+
+On the layout of release 1.1 (clean run of 04:15, commit ``d25f4d3``) the
+cloning stage copied 29 of the 273 steering registers into 31 copies:
+``tile_interp_q[0]`` of each feeder and ``tile_interp_q[1]`` of feeder 3, and
+``lane_interp_q`` and ``lane_transcendental_q`` at lanes 0, 1, 4, 16, 20,
+21, 22, 26, 29 and 30 (lane 29's two copies each). Repair after cloning put
+an HB1xp67 between ``lane_interp_q[29]`` and its copies' D pins, which the
+floorplan check first took for another net, since it traced only BUF cells.
+It now takes the kit's HB delay cells as buffers too, and a copy whose D pin
+was moved onto another net still fails it (exit 1).
+
+``make equivalence-top-cloned`` ended without an answer on this layout: exit
+2 in the clean run (1,068 s of the search's budget of 1,200 s, with the
+machine loaded) and again alone in the working tree on the identical layout
+(1,034 s). The tool named the copies of ``tile_interp_q[0]`` as registers
+for which it found no partner. The fault run still ended with exit 1. The
+sign-off command's ``equiv`` and ``rtl`` checks, which compare the routed top
+with its copies against the RTL, pass on this layout. EQCHECK3600

@@ -1,17 +1,103 @@
 Top back end and sign-off
 =========================
 
-The top of the release is that of the clean ``make signoff
-SIGNOFF_RECORD=--record`` of 16:12 on 24 December (commit ``9da30b0``, empty
-``build/``): synthesized, placed with the steering registers cloned, taken
-through the clock tree, global and detailed routing, fill and GDS on the
-tile's routed views of the same run (``make finish-top``, 4 threads), its
-views written one corner to a session (``make views-top``), and
-``signoff run signoff/sfu_top.toml -j 8 --record`` run whole. The sections
-after "Release run" keep the records of the earlier layouts.
+The top of release 1.1 is that of the clean ``make signoff
+SIGNOFF_RECORD=--record`` of 04:15 on 25 December (commit ``d25f4d3``,
+empty ``build/``): synthesized, placed with the steering registers cloned,
+taken through the clock tree, global and detailed routing, fill and GDS on
+the tile's routed views of the same run (``make finish-top``, 4 threads), its
+views written one corner to a session (``make views-top``), and ``signoff
+run signoff/sfu_top.toml -j 8 --record`` run whole. Its layout is that of the
+top flow of 03:44 in the working tree (identical DEF). The section
+"Release 1.0 run" and those after it keep the records of the earlier
+layouts.
 
-Release run
------------
+Release 1.1 run
+---------------
+
+::
+
+  SIGNOFF PASS sfu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+  figures: synth_cells=22587 die_area_um2=92160 core_area_um2=43484
+  cell_area_um2=5381 wire_length_um=5.391e+05 power_mw=111.52
+  period_ns=0.938 setup_slack_ns=0.034927 hold_slack_ns=0.010133
+
+====================== ================ ================ ==================
+figure                 release 1.0      release 1.1      limit
+====================== ================ ================ ==================
+setup slack, SS        +28.5 ps         +34.9 ps         0
+hold slack, FF         +7.0 ps          +10.1 ps         0 (func and shift)
+clock latency, SS      487.6 ps         493.9 ps         --
+clock skew             56.5 ps          53.5 ps          --
+port-register skew     29.0 ps          27.1 ps          46.9 ps
+clock slew             33.0 ps          33.1 ps          60 ps
+power, stream, TT      129.2 mW         111.5 mW         116.3 mW (goal)
+tiles and SRAMs        114.1 mW         97.7 mW          --
+static IR drop         0.68% VDD,       0.56% VDD,       1.8% a rail
+                       0.95% VSS        0.89% VSS
+cell area              6,084.7 um2      5,381.0 um2      --
+placed cells           42,707           35,160           --
+hold buffers           5,384            5,090            3,000 (aim)
+DRC markers            0                0                0 beyond stock
+mutants caught         30 of 30         30 of 30         85%
+====================== ================ ================ ==================
+
+Each tile counts with the 5.533 mW of its own run. The top's own cells take
+13.8 mW against 15.0 mW. Two changes in the top's flow came with the RTL of
+release 1.1:
+
+* Each SRAM's clock now passes the clock gate in ``sfu_table_ram``. The tree
+  builder holds that gate off, as it held the SRAM's pin before, and
+  ``sram_clocks.tcl`` hangs it on its slot's tap after the tree, with the
+  gate sized up from the RTL's ICGx1 to ICGx4. With ICGx1 the edge at the
+  SRAM's 25 fF pin was 386 ps at SS, against the 320 ps slew limit
+  (``electrical`` failed on the clean run of 03:04), and the SRAMs led their
+  feeders by only 21 to 26 ps at FF as the tree was built. With ICGx4 they
+  lead by 36.3 to 51.5 ps at FF, and none of the 1,104 SRAM inputs ends on
+  a hold buffer.
+* The router's repair no longer buffers nets into and over the tiles and
+  SRAMs against crosstalk (``tools/router_top.tcl``). After global routing it
+  had inserted 7,194 buffers in 6,894 nets on this RTL, and now inserts 4.
+  The slew and length repair took 2.49 mW of the release 1.0 top
+  (``power.rst``).
+
+============== =============== ========= ========== ==============================
+stage          setup WNS       TNS       hold WNS   notes
+============== =============== ========= ========== ==============================
+clock tree     +1.3 ps         0         +10.0 ps   after repair, 2,995 hold buffers
+global route   +19.3 ps        0         +10.4 ps   5,090 hold buffers
+final          +25.2 ps        0         +10.5 ps   extracted
+============== =============== ========= ========== ==============================
+
+Hold buffers by class at the final layout are scan 224, collector 1,842 and
+other 3,024 (release 1.0: 246, 1,651 and 3,487). The 94 gated branches lie
+within 17.9 ps of one another at FF and 30.6 ps at SS. Clock arrivals from
+the ``clk`` pin (``6_clock_top.rpt``):
+
+====== ========= ========= ============================== ============
+corner mean      spread    IN and OUT registers from mean limit
+====== ========= ========= ============================== ============
+SS     495.7 ps  54.1 ps   -27.9 to +25.1 ps              46.9 ps
+FF     295.8 ps  27.5 ps   -10.3 to +11.9 ps              46.9 ps
+====== ========= ========= ============================== ============
+
+The own checks of the same ``make signoff`` on this layout: flat timing with
+the tiles' netlists and parasitics gave +26.2 ps setup at SS and +10.7 ps
+hold at FF in shift mode, and the run of hold in functional mode gave no
+result within its 900 s while DRC draws and the tile's ``--release`` run
+shared the machine (load about 21 on 15 cores). Run again alone on the same
+build it passed (+9.4 ps, 7 minutes 16 seconds). The reset gate's bound
+(+122.2 ps), control fanout (24 loads at most), SLVT share (0%), the scan
+shift through all 17 chains and the floorplan and scan targets passed, and
+each own check failed on its bad input. The equivalence tool's proof of the
+31 register copies ended without an answer (``cloning.rst``).
+
+Release 1.0 run
+---------------
+
+The top of release 1.0 is that of the clean ``make signoff`` of 16:12 on 24
+December (commit ``9da30b0``).
 
 ::
 
