@@ -150,4 +150,4 @@ machine loaded) and again alone in the working tree on the identical layout
 (1,034 s). The tool named the copies of ``tile_interp_q[0]`` as registers
 for which it found no partner. The fault run still ended with exit 1. The
 sign-off command's ``equiv`` and ``rtl`` checks, which compare the routed top
-with its copies against the RTL, pass on this layout. EQCHECK3600
+with its copies against the RTL, pass on this layout.
