@@ -11,10 +11,16 @@ equivalence-tile-placed: $(PLACED_DEF)
 	BUDGET_S=$(PLACED_BUDGET_S) $(EQUIVALENCE) sfu_tile $(PLACED_DEF) $(PLACED_STAGES) $(EQUIVALENCE_DIR)/sfu_tile_placed scan
 
 # The same check on a copy of the layout whose first AND2 is an OR2 has to
-# find the difference, so only exit status 1 passes here.
+# find the difference, so only exit status 1 passes here. An AND2 that drives
+# a clock gate's enable is passed over: an OR2 there only opens the gate more
+# often, which changes no output.
 equivalence-tile-placed-fault: $(PLACED_DEF)
 	mkdir -p $(EQUIVALENCE_DIR)
-	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(PLACED_DEF) > $(EQUIVALENCE_DIR)/sfu_tile_fault.def
+	awk '/ ENA \)/ { for (i = 2; i <= NF; i++) if ($$i == "Y") print $$(i - 1) }' $(PLACED_DEF) \
+	  > $(EQUIVALENCE_DIR)/sfu_tile_fault.enables
+	awk 'FNR == NR { enable[$$1] = 1; next } \
+	  !done && $$1 == "-" && $$3 == "AND2x2_ASAP7_75t_R" && !($$2 in enable) { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1 } \
+	  { print }' $(EQUIVALENCE_DIR)/sfu_tile_fault.enables $(PLACED_DEF) > $(EQUIVALENCE_DIR)/sfu_tile_fault.def
 	! cmp -s $(PLACED_DEF) $(EQUIVALENCE_DIR)/sfu_tile_fault.def
 	status=0; \
 	BUDGET_S=$(PLACED_BUDGET_S) $(EQUIVALENCE) sfu_tile $(EQUIVALENCE_DIR)/sfu_tile_fault.def $(PLACED_STAGES) \
