@@ -41,20 +41,25 @@ scan-shift-top: $(LVT_CELLS)
 # the scan input of the netlist's first scan flop, in another that flop has
 # lost its scan enable, which only the simulation can see, and in the third
 # the first register copy's scan input no longer comes from its original's.
+# The third starts from the trial layout with copies, since the placed tile
+# may hold none.
 SCAN_FAULT_DIR = $(SIM_CHECKS_DIR)/scan_fault
 CUT_LINK = sed "0,/\.SI([^)]*)/s//.SI(1'b0)/"
 CUT_ENABLE = awk '/^ *SDFH/ { flop = 1 } flop && !done && sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") { done = 1 } { print }'
 CUT_COPY = awk '/^ *SDFH.*_copy[0-9]/ { copy = 1 } copy && !done && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") { done = 1 } { print }'
 
-scan-shift-fault: $(LVT_CELLS)
+scan-shift-fault: $(LVT_CELLS) $(TILE_COPIES)/placed.def
 	mkdir -p $(SCAN_FAULT_DIR)
 	TILE_NETLIST=$(SCAN_TILE_NETLIST) $(SCAN_SHIFT) sfu_tile $(SCAN_FAULT_DIR)/good > $(SCAN_FAULT_DIR)/good.log || \
 	  { tail -3 $(SCAN_FAULT_DIR)/good.log; exit 1; }
+	TILE_NETLIST=$(TILE_COPIES)/placed.def $(SCAN_SHIFT) sfu_tile $(SCAN_FAULT_DIR)/good_copies > $(SCAN_FAULT_DIR)/good_copies.log || \
+	  { tail -3 $(SCAN_FAULT_DIR)/good_copies.log; exit 1; }
 	$(CUT_LINK) $(SCAN_FAULT_DIR)/good/sfu_tile.v > $(SCAN_FAULT_DIR)/cut.v
 	$(CUT_ENABLE) $(SCAN_FAULT_DIR)/good/sfu_tile.v > $(SCAN_FAULT_DIR)/enable.v
-	$(CUT_COPY) $(SCAN_FAULT_DIR)/good/sfu_tile.v > $(SCAN_FAULT_DIR)/copy.v
+	$(CUT_COPY) $(SCAN_FAULT_DIR)/good_copies/sfu_tile.v > $(SCAN_FAULT_DIR)/copy.v
 	for fault in cut enable copy; do \
-	  ! cmp -s $(SCAN_FAULT_DIR)/good/sfu_tile.v $(SCAN_FAULT_DIR)/$$fault.v || exit 1; \
+	  good=$(SCAN_FAULT_DIR)/$$( [ $$fault = copy ] && echo good_copies || echo good )/sfu_tile.v; \
+	  ! cmp -s $$good $(SCAN_FAULT_DIR)/$$fault.v || exit 1; \
 	  TILE_NETLIST=$(SCAN_FAULT_DIR)/$$fault.v $(SCAN_SHIFT) sfu_tile $(SCAN_FAULT_DIR)/$$fault > $(SCAN_FAULT_DIR)/$$fault.log; \
 	  status=$$?; \
 	  grep -h -e 'FAIL' $(SCAN_FAULT_DIR)/$$fault.log | head -3; \
