@@ -203,12 +203,13 @@ at 1.8% a rail, with the tile's 0.7% on top of it, against 2.5% a rail in
 all. It is taken from feed points that stand for the SM grid's bumps: one a
 rail every 50 um along the M9 straps, in rows 50 um apart, the two rails
 offset by 25 um (40 VDD and 36 VSS points, ``signoff/sfu_top.sources.toml``).
-In the release run (``runs/release_1.0.rst``) the block drew 129.2 mW at TT
-over the sustained stream of the workload run, about 185 mA at the 0.7 V
-supply, of which the eight tiles (7.18 mW each, from the tile's own run) and
-the eight SRAMs (4 mW each, the requirements' figure) take 114.1 mW. The
-static drop read 0.68% on VDD and 0.95% on VSS, and 0.26% and 0.28% inside a
-tile. A sparser bump grid than the one assumed needs the drop analysed again.
+In the release 1.1 run (``runs/release_1.1.rst``) the block drew 111.5 mW at
+TT over the sustained stream of the workload run, about 159 mA at the 0.7 V
+supply, of which the eight tiles (5.53 mW each, from the tile's own run) and
+the eight SRAMs (the requirements' 4 mW each, with the kit model's clock
+energy on top, 2.7 mW each as gated) take 97.7 mW. The static drop read
+0.56% on VDD and 0.89% on VSS, and 0.26% and 0.29% inside a tile. Release
+1.0 drew 129.2 mW. A sparser bump grid than the one assumed needs the drop analysed again.
 These figures, like every power figure of the block, are estimates (see
 below).
 
@@ -242,12 +243,13 @@ Estimates from the typical-only SRAM model
 ------------------------------------------
 
 ``fakeram_256x128`` has a typical view only. It is used at SS and FF with a
-derate of 0.90 early and 1.10 late on its cells, and at 4 mW of power. The
+derate of 0.90 early and 1.10 late on its cells, and at 4 mW of power with
+the kit model's clock-pin energy on top. The
 following figures rest on it and are estimates:
 
 * the SRAM's 218 ps read access, which the tile's ``coef_data`` budget of
   350 ps is built on, and every path into and out of the SRAMs at SS and FF,
-* the SRAM's 50 ps input hold at FF, which the SRAM clocks' lead of 23.0 to
-  43.3 ps over their feeders and the hold repair on their inputs cover,
+* the SRAM's 50 ps input hold at FF, which the SRAM clocks' lead of 36.3 to
+  51.5 ps over their feeders and the hold repair on their inputs cover,
 * the SRAM paths inside the top's three Liberty views,
 * the top's power, the stream current above and the IR drop.
