@@ -148,4 +148,10 @@ own bench and the extended top bench, it took 1,599 s beside a DRC draw of
 the top and the tile's ``--release`` run, and passed.
 Commit ``dce8f0f`` took 1,305 s, and ``d03c8e0``, before the proof of the
 tile's register copies, 1,172 s.
+On commit ``8605570``, on the RTL of release 1.1, it took 1,358 s beside DRC
+draws and passed. Before it, a dry run of ``5e2d6d6`` stopped at
+``equivalence-tile-placed-fault``, and the later targets of ``make test``,
+run in the working tree, stopped at ``scan-shift-fault``: both fault runs no
+longer made a bad input on the new tile (``tools/README.rst``,
+``scripts/sim_checks.mk``).
 
