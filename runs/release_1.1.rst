@@ -93,8 +93,8 @@ Not run
 -------
 
 * The DRC deck ran on the windows of the sign-off draw and of further draws,
-  not on the whole die: TOPCOVER of the top's 960 windows in TOPDRAWS draws,
-  and all 60 of the tile's in 13 (``drc_coverage.rst``). Release 1.0's top
+  not on the whole die: 336 of the top's 960 windows in three draws,
+  and 59 of the tile's 60 in 16 (``drc_coverage.rst``). Release 1.0's top
   was drawn on 543 windows in ten.
 * The power segments of the stream were measured on release 1.0 only
   (``power.rst``).
