@@ -53,28 +53,48 @@ equivalence-tile-copies-fault: $(TILE_COPIES)/placed.def
 .PHONY: equivalence-top-cloned equivalence-top-cloned-fault
 
 TOP_CLONED_MACROS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_LEF)
+TOP_UNCLONED_DEF = $(TOP_RESULTS)/3_4_place_resized.def
+TOP_CLONED_DEF = $(TOP_RESULTS)/3_place.def
 
-# Equivalence of the placed top with its register copies, from reset. The
-# placement is tested in the recipe rather than made a prerequisite, since
-# flow/sfu_top/top.mk, which sets TOP_RESULTS, is read after this file.
+# The placed top is proved in two links: the layout before the register
+# copies against the RTL, then the layout with them against that one, each
+# copy mapped to its original. The copies are made after the detailed
+# placement, which changes no net, so the resized placement holds the
+# netlist that they start from. The layouts are tested in the recipe rather
+# than made prerequisites, since flow/sfu_top/top.mk, which sets
+# TOP_RESULTS, is read after this file.
 equivalence-top-cloned:
-	test -f $(TOP_RESULTS)/3_place.def
-	MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top $(TOP_RESULTS)/3_place.def \
-	  $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned scan
+	test -f $(TOP_UNCLONED_DEF)
+	test -f $(TOP_CLONED_DEF)
+	MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top $(TOP_UNCLONED_DEF) \
+	  $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_uncloned scan
+	GOLDEN=$(TOP_UNCLONED_DEF) MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top \
+	  $(TOP_CLONED_DEF) $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned scan
 
 # The first copy's D and SE pins change nets in a copy of the placed top, so
-# it loads its scan input or a 0, and only exit status 1 passes here.
+# it loads its scan input or a 0. Only the second link reads the copies, and
+# it has to end with the verdict of a difference (exit status 1).
 equivalence-top-cloned-fault:
-	test -f $(TOP_RESULTS)/3_place.def
+	test -f $(TOP_UNCLONED_DEF)
+	test -f $(TOP_CLONED_DEF)
 	mkdir -p $(EQUIVALENCE_DIR)
-	COPY=$$(grep -o -m1 -E '^ *- [^ ]*_copy1[^ ]*' $(TOP_RESULTS)/3_place.def | sed 's/^ *- //') awk ' \
+	COPY=$$(grep -o -m1 -E '^ *- [^ ]*_copy1[^ ]*' $(TOP_CLONED_DEF) | sed 's/^ *- //') awk ' \
 	  BEGIN { d = "( " ENVIRON["COPY"] " D )"; e = "( " ENVIRON["COPY"] " SE )" } \
 	  (i = index($$0, d)) { $$0 = substr($$0, 1, i - 1) e substr($$0, i + length(d)) } \
 	  !i && (i = index($$0, e)) { $$0 = substr($$0, 1, i - 1) d substr($$0, i + length(e)) } \
-	  { print }' $(TOP_RESULTS)/3_place.def > $(EQUIVALENCE_DIR)/top_cloned_fault.def
-	! cmp -s $(TOP_RESULTS)/3_place.def $(EQUIVALENCE_DIR)/top_cloned_fault.def
+	  { print }' $(TOP_CLONED_DEF) > $(EQUIVALENCE_DIR)/top_cloned_fault.def
+	! cmp -s $(TOP_CLONED_DEF) $(EQUIVALENCE_DIR)/top_cloned_fault.def
 	status=0; \
-	MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top $(EQUIVALENCE_DIR)/top_cloned_fault.def \
-	  $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned_fault scan > $(EQUIVALENCE_DIR)/top_cloned_fault.log 2>&1 || status=$$?; \
+	GOLDEN=$(TOP_UNCLONED_DEF) MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top \
+	  $(EQUIVALENCE_DIR)/top_cloned_fault.def $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned_fault scan \
+	  > $(EQUIVALENCE_DIR)/top_cloned_fault.log 2>&1 || status=$$?; \
 	grep -h 'Verdict' $(EQUIVALENCE_DIR)/top_cloned_fault/eqcheck.log || tail -5 $(EQUIVALENCE_DIR)/top_cloned_fault.log; \
-	test $$status -eq 1
+	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIVALENCE_DIR)/top_cloned_fault/eqcheck.log
+
+# $(call ECO_DIFFERENCE,SOURCE_DIR,NETLIST,STAGES,WORK_DIR,REGISTERS) proves a
+# netlist against the RTL of a patched copy, which must fail, and lists the
+# registers whose next state differs. Any other register fails the step.
+ECO_DIFFERENCE = status=0; cd $(1) && $(EQUIVALENCE) sfu_top $(abspath $(2)) $(abspath $(3)) $(abspath $(4)) \
+	  > $(abspath $(4)).log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { tail -5 $(abspath $(4)).log; exit 1; }; \
+	python3 $(abspath tools/eco_difference.py) $(abspath $(4)) $(5)
