@@ -3,10 +3,10 @@ Steering-register cloning
 
 The cloning stage (``flow/common/clone_registers.tcl``) runs at the end of
 detailed placement of both levels. The figures below are from the clean
-``make signoff`` of 16:12 (commit ``9da30b0``), read from ``clone_tile.rpt``
-and ``clone_top.rpt`` in each level's reports folder, on placed parasitics at
-SS. Sinks are the input pins behind a register's buffer tree, and spread is
-the box that they span.
+``make signoff`` of 16:12 on 24 December (commit ``9da30b0``), read from
+``clone_tile.rpt`` and ``clone_top.rpt`` in each level's reports folder, on
+placed parasitics at SS. Sinks are the input pins behind a register's buffer
+tree, and spread is the box that they span.
 
 Tile
 ----
@@ -62,12 +62,12 @@ extracted report. Control fanout on the routed top is held by
 
 The top's scan chains are linked again after the tree (``scan_order.tcl``),
 which left each copy on its original's old link: the first clean run of 15:31
-failed ``make scan-shift-top`` with chains that branched at a copy. The copies
-now stay off the relinked chains and take their original's scan input, and
-the trace counts a copy off the chain where the same link reaches it and its
-original through buffers with the same polarity, since hold repair may buffer
-the two inputs apart. The fault run moves a copy's scan input elsewhere and
-sees the trace fail (``make scan-shift-fault``).
+on 24 December failed ``make scan-shift-top`` with chains that branched at a
+copy. The copies now stay off the relinked chains and take their original's
+scan input, and the trace counts a copy off the chain where the same link
+reaches it and its original through buffers with the same polarity, since hold
+repair may buffer the two inputs apart. The fault run moves a copy's scan
+input elsewhere and sees the trace fail (``make scan-shift-fault``).
 
 Proofs
 ------
@@ -101,8 +101,8 @@ Proof of the routed layouts
 
 The sign-off command's ``equiv`` and ``rtl`` checks compare the routed netlist
 of each level, copies included, with the RTL (``scan_en`` and ``test_mode`` at
-0). Both passed on both levels in the clean run of 16:12 (``runs/README.rst``).
-Copies whose sinks sit together were not merged.
+0). Both passed on both levels in the clean run of 16:12 on 24 December
+(``runs/README.rst``). Copies whose sinks sit together were not merged.
 
 Proof of the placed top
 -----------------------
@@ -111,13 +111,13 @@ Proof of the placed top
 cloning stage (``3_place.def``) equal to the top's RTL with the equivalence
 tool, the eight tiles and eight SRAMs compared at their pins, ``scan_en``
 and ``test_mode`` at 0. It was run on the release layout (clean run of
-16:12, commit ``9da30b0``) with the files of commit ``a670ed0``: the 19 copies
-(``tile_interp_q[0]`` of each feeder, ``tile_interp_q[1]`` of feeders 2 to 4,
-and ``lane_interp_q`` and ``lane_transcendental_q`` at lanes 16, 21, 25 and
-30 of the issue logic) proved equal, exit 0, in 148 s on four threads, over
-1,099 outputs and 3,216 pins of the boxes. The fault run, the first copy's
-D and SE nets swapped, found a difference (exit 1, at
-``u_tile_0.in_data[14]``) in 95 s.
+16:12 on 24 December, commit ``9da30b0``) with the files of commit
+``a670ed0``: the 19 copies (``tile_interp_q[0]`` of each feeder,
+``tile_interp_q[1]`` of feeders 2 to 4, and ``lane_interp_q`` and
+``lane_transcendental_q`` at lanes 16, 21, 25 and 30 of the issue logic)
+proved equal, exit 0, in 148 s on four threads, over 1,099 outputs and 3,216
+pins of the boxes. The fault run, the first copy's D and SE nets swapped,
+found a difference (exit 1, at ``u_tile_0.in_data[14]``) in 95 s.
 
 The copies sit behind the core's reset synchronizer, so they are set only
 from the fourth tick of ``rst_n`` low, and the proof starts from a reset of
@@ -134,12 +134,12 @@ are what makes the proof hard. Both targets run in ``make signoff``.
 Release 1.1
 -----------
 
-On the layout of release 1.1 (clean run of 04:15, commit ``d25f4d3``) the
-cloning stage copied 29 of the 273 steering registers into 31 copies:
-``tile_interp_q[0]`` of each feeder and ``tile_interp_q[1]`` of feeder 3, and
-``lane_interp_q`` and ``lane_transcendental_q`` at lanes 0, 1, 4, 16, 20,
-21, 22, 26, 29 and 30 (lane 29's two copies each). Repair after cloning put
-an HB1xp67 between ``lane_interp_q[29]`` and its copies' D pins, which the
+On the layout of release 1.1 (clean run of 04:15 on 25 December, commit
+``d25f4d3``) the cloning stage copied 29 of the 273 steering registers into 31
+copies: ``tile_interp_q[0]`` of each feeder and ``tile_interp_q[1]`` of feeder
+3, and ``lane_interp_q`` and ``lane_transcendental_q`` at lanes 0, 1, 4, 16,
+20, 21, 22, 26, 29 and 30 (lane 29's two copies each). Repair after cloning
+put an HB1xp67 between ``lane_interp_q[29]`` and its copies' D pins, which the
 floorplan check first took for another net, since it traced only BUF cells.
 It now takes the kit's HB delay cells as buffers too, and a copy whose D pin
 was moved onto another net still fails it (exit 1).

@@ -19,31 +19,31 @@ Release 1.1
 
 The layouts of release 1.1 (the clean ``make signoff`` of 04:15 on 25
 December, commit ``d25f4d3``) were drawn again. The tile's draws with seeds 2
-to 13 ran on the clean run of 03:04, whose tile has the identical DEF and a
-GDS equal but for the dates in its headers, and seeds 14 to 16 on the release
-build. The top's draws ran on the release build.
+to 13 ran on the clean run of 03:04 on 25 December, whose tile has the
+identical DEF and a GDS equal but for the dates in its headers, and seeds 14
+to 16 on the release build. The top's draws ran on the release build.
 
-============================= ======== =========== ========= ================
-tile draw                     windows  new         markers   result
-                                                   unjudged
-============================= ======== =========== ========= ================
-sign-off of 04:15 (default)   36       36          12,553    PASS, 0 judged
-seed 2                        36       15          12,501    PASS, 0 judged
-seed 3                        36       6           13,164    PASS, 0 judged
-seed 4                        36       0           12,797    PASS, 0 judged
-seed 5                        36       0           13,127    PASS, 0 judged
-seed 6                        36       0           13,173    PASS, 0 judged
-seed 7                        36       0           12,472    PASS, 0 judged
-seed 8                        36       2           12,201    PASS, 0 judged
-seed 9                        36       0           13,020    PASS, 0 judged
-seed 10                       36       0           12,421    PASS, 0 judged
-seed 11                       36       0           12,233    PASS, 0 judged
-seed 12                       36       0           12,468    PASS, 0 judged
-seed 13                       36       0           12,994    PASS, 0 judged
-seed 14                       36       0           13,233    PASS, 0 judged
-seed 15                       36       0           12,739    PASS, 0 judged
-seed 16                       36       0           12,930    PASS, 0 judged
-============================= ======== =========== ========= ================
+========================================== ======== =========== ========= ================
+tile draw                                  windows  new         markers   result
+                                                                unjudged
+========================================== ======== =========== ========= ================
+sign-off of 04:15 on 25 December (default) 36       36          12,553    PASS, 0 judged
+seed 2                                     36       15          12,501    PASS, 0 judged
+seed 3                                     36       6           13,164    PASS, 0 judged
+seed 4                                     36       0           12,797    PASS, 0 judged
+seed 5                                     36       0           13,127    PASS, 0 judged
+seed 6                                     36       0           13,173    PASS, 0 judged
+seed 7                                     36       0           12,472    PASS, 0 judged
+seed 8                                     36       2           12,201    PASS, 0 judged
+seed 9                                     36       0           13,020    PASS, 0 judged
+seed 10                                    36       0           12,421    PASS, 0 judged
+seed 11                                    36       0           12,233    PASS, 0 judged
+seed 12                                    36       0           12,468    PASS, 0 judged
+seed 13                                    36       0           12,994    PASS, 0 judged
+seed 14                                    36       0           13,233    PASS, 0 judged
+seed 15                                    36       0           12,739    PASS, 0 judged
+seed 16                                    36       0           12,930    PASS, 0 judged
+========================================== ======== =========== ========= ================
 
 The 16 draws checked 59 of the tile's 60 windows and found no marker in a
 judged rule. Window 1,9, on the north edge, was drawn by none of them.
@@ -80,14 +80,14 @@ judged rule. Window 1,9, on the north edge, was drawn by none of them.
     1 ######
     0 ######
 
-============================= ======== =========== ========= ================
-top draw                      windows  new         markers   result
-                                                   unjudged
-============================= ======== =========== ========= ================
-sign-off of 04:15 (default)   192      192         211,372   PASS, 0 judged
-seed 2                        192      88          212,531   PASS, 0 judged
-seed 3                        192      56          211,644   PASS, 0 judged
-============================= ======== =========== ========= ================
+========================================== ======== =========== ========= ================
+top draw                                   windows  new         markers   result
+                                                                unjudged
+========================================== ======== =========== ========= ================
+sign-off of 04:15 on 25 December (default) 192      192         211,372   PASS, 0 judged
+seed 2                                     192      88          212,531   PASS, 0 judged
+seed 3                                     192      56          211,644   PASS, 0 judged
+========================================== ======== =========== ========= ================
 
 The three draws checked 336 of the top's 960 windows (35%) and found no
 marker in a judged rule. Release 1.0's top was drawn ten times (543
@@ -129,30 +129,31 @@ Release 1.0
 
 The layouts of release 1.0 are those of the clean ``make signoff`` of 16:12
 on 24 December, commit ``9da30b0``. Two earlier draws of the tile (seeds 2
-and 3), made on the identical tile of the clean run of 15:31, were run again
-on the release tile, so that every draw below reads the same build.
+and 3), made on the identical tile of the clean run of 15:31 on 24 December,
+were run again on the release tile, so that every draw below reads the same
+build.
 
 Tile, release 1.0
 ~~~~~~~~~~~~~~~~~
 
-============================= ======== =========== ========= ================
-draw                          windows  new         markers   result
-                                                   unjudged
-============================= ======== =========== ========= ================
-sign-off of 16:12 (default)   36       36          12,013    PASS, 0 judged
-seed 2                        36       14          12,277    PASS, 0 judged
-seed 3                        36       4           12,585    PASS, 0 judged
-seed 4                        36       3           12,466    PASS, 0 judged
-seed 5                        36       0           12,636    PASS, 0 judged
-seed 6                        36       0           12,603    PASS, 0 judged
-seed 7                        36       0           12,031    PASS, 0 judged
-seed 8                        36       2           11,916    PASS, 0 judged
-seed 9                        36       0           12,710    PASS, 0 judged
-seed 10                       36       0           12,175    PASS, 0 judged
-seed 11                       36       0           11,919    PASS, 0 judged
-seed 12                       36       1           12,257    PASS, 0 judged
-seed 13                       36       0           12,567    PASS, 0 judged
-============================= ======== =========== ========= ================
+========================================== ======== =========== ========= ================
+draw                                       windows  new         markers   result
+                                                                unjudged
+========================================== ======== =========== ========= ================
+sign-off of 16:12 on 24 December (default) 36       36          12,013    PASS, 0 judged
+seed 2                                     36       14          12,277    PASS, 0 judged
+seed 3                                     36       4           12,585    PASS, 0 judged
+seed 4                                     36       3           12,466    PASS, 0 judged
+seed 5                                     36       0           12,636    PASS, 0 judged
+seed 6                                     36       0           12,603    PASS, 0 judged
+seed 7                                     36       0           12,031    PASS, 0 judged
+seed 8                                     36       2           11,916    PASS, 0 judged
+seed 9                                     36       0           12,710    PASS, 0 judged
+seed 10                                    36       0           12,175    PASS, 0 judged
+seed 11                                    36       0           11,919    PASS, 0 judged
+seed 12                                    36       1           12,257    PASS, 0 judged
+seed 13                                    36       0           12,567    PASS, 0 judged
+========================================== ======== =========== ========= ================
 
 Markers not judged lie in the 11 rules that the kit's stock blocks break too.
 The 13 draws checked all 60 windows and found no marker in a judged rule.
@@ -190,21 +191,21 @@ The last window, on the west edge in row 8, was first drawn by seed 12.
 Top, release 1.0
 ~~~~~~~~~~~~~~~~
 
-============================= ======== =========== ========= ================
-draw                          windows  new         markers   result
-                                                   unjudged
-============================= ======== =========== ========= ================
-sign-off of 16:12 (default)   192      192         213,331   PASS, 0 judged
-seed 2                        192      86          215,554   PASS, 0 judged
-seed 3                        192      54          215,150   PASS, 0 judged
-seed 4                        192      40          217,095   PASS, 0 judged
-seed 5                        192      37          211,584   PASS, 0 judged
-seed 6                        192      32          215,906   PASS, 0 judged
-seed 7                        192      31          212,139   PASS, 0 judged
-seed 8                        192      24          214,193   PASS, 0 judged
-seed 9                        192      23          214,112   PASS, 0 judged
-seed 10                       192      24          214,370   PASS, 0 judged
-============================= ======== =========== ========= ================
+========================================== ======== =========== ========= ================
+draw                                       windows  new         markers   result
+                                                                unjudged
+========================================== ======== =========== ========= ================
+sign-off of 16:12 on 24 December (default) 192      192         213,331   PASS, 0 judged
+seed 2                                     192      86          215,554   PASS, 0 judged
+seed 3                                     192      54          215,150   PASS, 0 judged
+seed 4                                     192      40          217,095   PASS, 0 judged
+seed 5                                     192      37          211,584   PASS, 0 judged
+seed 6                                     192      32          215,906   PASS, 0 judged
+seed 7                                     192      31          212,139   PASS, 0 judged
+seed 8                                     192      24          214,193   PASS, 0 judged
+seed 9                                     192      23          214,112   PASS, 0 judged
+seed 10                                    192      24          214,370   PASS, 0 judged
+========================================== ======== =========== ========= ================
 
 Markers not judged lie in the 17 rules that the kit's stock blocks break too.
 The ten draws checked 543 of the 960 windows (57%) and found no marker in a

@@ -61,19 +61,19 @@ copy                                      first failure (seed 1)
 Before and after
 ----------------
 
-========================= ============== ===================== =======================
-run                       all modules    control logic         survivors
-========================= ============== ===================== =======================
-release run, 17:27        30 of 30       16 of 20 (80%)        94, 98, 106, 107
-``--only mutants`` 22:14  30 of 30       19 of 20 (95%), 96    98
-                                         set aside
-========================= ============== ===================== =======================
+======================================= ============== ===================== =======================
+run                                     all modules    control logic         survivors
+======================================= ============== ===================== =======================
+release run, 17:27 on 24 December       30 of 30       16 of 20 (80%)        94, 98, 106, 107
+``--only mutants`` 22:14 on 24 December 30 of 30       19 of 20 (95%), 96    98
+                                                       set aside
+======================================= ============== ===================== =======================
 
-Run 22:14 was ``signoff run signoff/sfu_tile.toml --only mutants`` on the
-files of commit ``abc5ce9``. Mutants 94 (``t1_valid`` stuck at 1), 106 (``t4_trans``
-without reset) and 107 (``t2_lane[0]`` stuck at 1) are caught by
-``sfu_tile_tb.seed=2``. The check notes that the design's own bench alone,
-which is what binds at a release, still catches 16 of 20 (80%).
+Run 22:14 on 24 December was ``signoff run signoff/sfu_tile.toml --only
+mutants`` on the files of commit ``abc5ce9``. Mutants 94 (``t1_valid`` stuck
+at 1), 106 (``t4_trans`` without reset) and 107 (``t2_lane[0]`` stuck at 1)
+are caught by ``sfu_tile_tb.seed=2``. The check notes that the design's own
+bench alone, which is what binds at a release, still catches 16 of 20 (80%).
 
 Mutant 98, ``t1_valid`` stuck at 1 in ``lane_start`` (``rtl/sfu_tile.sv``
 line 157), survives and is a listed miss. It differs from the RTL only
@@ -91,14 +91,14 @@ class (``rtl_changes.rst``, Stream power), so the draws hold new mutants on
 the clock-gate enables. The testbench and its vectors are locked for this
 release, so no test was added.
 
-========================= ============== ===================== =======================
-run                       all modules    control logic         survivors
-========================= ============== ===================== =======================
-clean run 03:04           30 of 30, 6    19 of 20 (95%), 96,   99
-                          set aside      100, 105 set aside
-clean run 04:15 (release  29 of 30       18 of 20 (90%), 96,   6, 99, 105
-1.1)                                     100 set aside
-========================= ============== ===================== =======================
+============================================ ============== ===================== =======================
+run                                          all modules    control logic         survivors
+============================================ ============== ===================== =======================
+clean run 03:04 on 25 December               30 of 30, 6    19 of 20 (95%), 96,   99
+                                             set aside      100, 105 set aside
+clean run 04:15 on 25 December (release 1.1) 29 of 30       18 of 20 (90%), 96,   6, 99, 105
+                                                            100 set aside
+============================================ ============== ===================== =======================
 
 Both runs drew from the same netlist, with the same numbered mutants. The
 check's rule set mutants 6 and 105 aside in the first run and counted them in

@@ -3,11 +3,11 @@ Stream power
 
 Release 1.1 is to bring the stream power 10% below release 1.0's, to
 6.46 mW for the tile and 116.3 mW for the top. The breakdown below reads the
-power run of the clean ``make signoff`` of commit ``2193464`` (22:27), whose
-power figures equal the release run's: tile 7.18 mW, top 129.2 mW. That run
-takes the TT corner and the activity of the workload run from 35,130 to
-37,799 ns (2,845 cycles of 0.938 ns), in which the bench sends 320
-interpolation, 360 transcendental and 300 mixed warps.
+power run of the clean ``make signoff`` of commit ``2193464`` (22:27 on
+24 December), whose power figures equal the release run's: tile 7.18 mW, top
+129.2 mW. That run takes the TT corner and the activity of the workload run
+from 35,130 to 37,799 ns (2,845 cycles of 0.938 ns), in which the bench sends
+320 interpolation, 360 transcendental and 300 mixed warps.
 
 Each instance of ``power/instances.tsv`` is classed by its name and Liberty
 cell. As in the report, each tile at the top counts with its own run's

@@ -1,9 +1,10 @@
 RTL changes after the freeze
 ============================
 
-The first whole sign-off of the top (layout of 02:00, frozen RTL at 24609d0)
-failed two checks, and flat timing of the top with the tiles' netlists failed
-on a third path. Each cause was in the RTL, and each was changed there.
+The first whole sign-off of the top (layout of 02:00 on 24 December, frozen
+RTL at 24609d0) failed two checks, and flat timing of the top with the tiles'
+netlists failed on a third path. Each cause was in the RTL, and each was
+changed there.
 
 Functional setup at SS, ``op_valid`` to the IN gates
 ----------------------------------------------------
@@ -63,16 +64,18 @@ Synthesis of the changed top
 ----------------------------
 
 The top synthesizes to 22,588 cells, 8,323 of them registers, against
-22,359 cells from the RTL of 22:47 (``trial_synthesis.rst``). The RTL changed
-in several steps between the two, and the difference was not broken down by
-change. The tile's RTL is unchanged, and its netlist (15,974 cells) with it.
+22,359 cells from the RTL of 22:47 on 23 December (``trial_synthesis.rst``).
+The RTL changed in several steps between the two, and the difference was not
+broken down by change. The tile's RTL is unchanged, and its netlist (15,974
+cells) with it.
 
 Stage balance of the tile
 -------------------------
 
 The tile passed stage balance only with timing repair held 90 ps short of
 the period on every stage. With an ordinary repair margin of 10 ps the
-routed tile failed (``make own-stage-balance``, layout of 09:25):
+routed tile failed (``make own-stage-balance``, layout of 09:25 on
+24 December):
 
 ::
 
@@ -108,7 +111,8 @@ Every moved register keeps its stage's prefix (``t5_flipped``,
 latency stays 14 cycles. A first version moved only the last three places of
 the shift into T8 and the clamp into T6, and its routed tile at a 10 ps
 margin was worse, with T6 at 792.3 ps and T8 at 806.7 ps against 905.5 ps
-(layout of 09:34): the added logic was again built from the smallest cells.
+(layout of 09:34 on 24 December): the added logic was again built from the
+smallest cells.
 
 The tile now synthesizes to 16,262 cells, 3,098 of them registers, and
 2,377.3 um2, against 15,974 cells, 2,956 registers and 2,314.1 um2
@@ -166,12 +170,12 @@ clock gates                     34             36
 
 The new registers are the evaluator's copy of the first rows (152 bits less
 constants) against 64 coefficient bits and ``t1_half`` dropped. On the first
-layouts of this RTL (tile and top flows of 02:36 and 02:51, build in the
-working tree) the tile's stream power is 5.53 mW against 7.18 mW, with its
-lanes at 0.26 mW each against 0.49 mW, the input register at 0.48 mW against
-0.87 mW and the T2 products at 1.61 mW against 1.92 mW
-(``python3 scripts/power/breakdown.py --level tile`` on that run's power
-check). The SRAMs' Liberty power at the top falls from 24.72 to 21.43 mW.
+layouts of this RTL (tile and top flows of 02:36 and 02:51 on 25 December,
+build in the working tree) the tile's stream power is 5.53 mW against 7.18 mW,
+with its lanes at 0.26 mW each against 0.49 mW, the input register at 0.48 mW
+against 0.87 mW and the T2 products at 1.61 mW against 1.92 mW (``python3
+scripts/power/breakdown.py --level tile`` on that run's power check). The
+SRAMs' Liberty power at the top falls from 24.72 to 21.43 mW.
 
 Checks on this RTL: the testbench at both levels (``make bench``: lock,
 design, bench and coverage of ``sfu_top``, lock, design and bench of

@@ -1,11 +1,12 @@
 Tile placement
 ==============
 
-The tile netlist of 22:47 (15,974 cells) was taken through floorplan, global
-placement, resizing and detailed placement with ``make place-tile`` at 4
-threads. The die is 54 by 96.39 um, sized from the netlist for 58% at the final
-layout with 12% growth assumed after the scan swap. Timing is at SS with scan
-flops, clock gates, 5% OCV and 28 ps of setup uncertainty, on ideal clocks.
+The tile netlist of 22:47 on 23 December (15,974 cells) was taken through
+floorplan, global placement, resizing and detailed placement with ``make
+place-tile`` at 4 threads. The die is 54 by 96.39 um, sized from the netlist
+for 58% at the final layout with 12% growth assumed after the scan swap.
+Timing is at SS with scan flops, clock gates, 5% OCV and 28 ps of setup
+uncertainty, on ideal clocks.
 
 Results
 -------

@@ -5,10 +5,10 @@ The tile of release 1.1 is that of the clean ``make signoff
 SIGNOFF_RECORD=--record`` of 04:15 on 25 December (commit ``d25f4d3``,
 empty ``build/``, 4 threads for the layout, 8 for sign-off), on the RTL whose
 T1 and T2 registers are clocked by operation class (``rtl_changes.rst``,
-Stream power). The clean run of 03:04 (commit ``115e9b0``) built the same
-tile: its DEF is identical and its GDS equal to this one but for the dates
-in its headers, and its sign-off gave the same figures except the
-mutants check's, which set aside two mutants there by its rule and counted
+Stream power). The clean run of 03:04 on 25 December (commit ``115e9b0``)
+built the same tile: its DEF is identical and its GDS equal to this one but
+for the dates in its headers, and its sign-off gave the same figures except
+the mutants check's, which set aside two mutants there by its rule and counted
 them as survivors here (``mutants.rst``). The section
 "Release 1.0 run" and those after it keep the records of the earlier
 layouts.
@@ -121,36 +121,37 @@ T8        128     52.9   885.1                ``g_format[1].u_format.t8_result[6
 
 The stages lie within 36.2 ps of one another, 53.8 ps inside the 90 ps limit,
 on the tile built by both clean runs (the same layout twice from an empty
-build). The layouts of 10:05 and 10:20 below, laid out before the cloning
-stage joined the tile's flow (``runs/cloning.rst``), read 23.9 ps.
+build). The layouts of 10:05 and 10:20 on 24 December below, laid out before
+the cloning stage joined the tile's flow (``runs/cloning.rst``), read 23.9 ps.
 
 Stage balance
 -------------
 
-The first routed tile (23:25, setup margin 10 ps) left T5 92.4 ps slower than
-T8, against 90 ps. The repair margin was then raised to 90 ps, which passed
-with 3.1 ps in hand by speeding up the heavy stages (T2 to T5, T7) beyond
-need. The figures are the period that each stage's worst path needs at SS, in
-ps, clock skew and setup included (``make own-stage-balance`` on each routed
-tile):
+The first routed tile (23:25 on 23 December, setup margin 10 ps) left T5
+92.4 ps slower than T8, against 90 ps. The repair margin was then raised to
+90 ps, which passed with 3.1 ps in hand by speeding up the heavy stages (T2 to
+T5, T7) beyond need. The figures are the period that each stage's worst path
+needs at SS, in ps, clock skew and setup included (``make own-stage-balance``
+on each routed tile):
 
-====================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
-layout                 T2      T3      T4      T5      T6      T7      T8      spread  cell area result
-====================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
-old RTL, 10 ps, 09:25  900.6   893.0   900.4   906.3   846.9   877.0   813.9   92.4    2,771     FAIL
-old RTL, 50 ps         864.0   863.1   873.2   844.6   728.5   862.2   785.7   144.7   2,809     FAIL
-old RTL, 90 ps, 09:09  828.0   820.7   828.2   815.7   781.1   814.7   741.3   86.9    2,856     PASS
-new RTL, 10 ps, 10:05  905.7   894.2   906.6   889.7   882.7   884.1   884.4   23.9    2,870     PASS
-new RTL, 10 ps, 10:20  905.7   894.2   906.6   889.7   882.7   884.1   884.4   23.9    2,870     PASS
-density 0.62, 10:48    904.7   888.2   896.4   868.6   867.5   863.3   881.3   41.5    --        PASS
-====================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
+==================================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
+layout                               T2      T3      T4      T5      T6      T7      T8      spread  cell area result
+==================================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
+old RTL, 10 ps, 09:25 on 24 December 900.6   893.0   900.4   906.3   846.9   877.0   813.9   92.4    2,771     FAIL
+old RTL, 50 ps                       864.0   863.1   873.2   844.6   728.5   862.2   785.7   144.7   2,809     FAIL
+old RTL, 90 ps, 09:09 on 24 December 828.0   820.7   828.2   815.7   781.1   814.7   741.3   86.9    2,856     PASS
+new RTL, 10 ps, 10:05 on 24 December 905.7   894.2   906.6   889.7   882.7   884.1   884.4   23.9    2,870     PASS
+new RTL, 10 ps, 10:20 on 24 December 905.7   894.2   906.6   889.7   882.7   884.1   884.4   23.9    2,870     PASS
+density 0.62, 10:48 on 24 December   904.7   888.2   896.4   868.6   867.5   863.3   881.3   41.5    --        PASS
+==================================== ======= ======= ======= ======= ======= ======= ======= ======= ========= =========
 
-The runs at 09:09 and 09:25 repeat the records of 03:49 and 23:25 on the same
-RTL and reproduce their figures exactly. The run of 10:05 is a clean run from
-synthesis (``make final-tile``, 2 min 18 s), and that of 10:20 reran the
-clock tree, routing and final steps on its placement (1 min 6 s). The flow
-has one seed, so the second run gave the same layout. A placement of its own
-was drawn by a run at a placement density of 0.62 in place of 0.65 (10:48, a
+The runs at 09:09 and 09:25 on 24 December repeat the records of 03:49 on
+24 December and of 23:25 on 23 December on the same RTL and reproduce their
+figures exactly. The run of 10:05 on 24 December is a clean run from synthesis
+(``make final-tile``, 2 min 18 s), and that of 10:20 reran the clock tree,
+routing and final steps on its placement (1 min 6 s). The flow has one seed,
+so the second run gave the same layout. A placement of its own was drawn by a
+run at a placement density of 0.62 in place of 0.65 (10:48 on 24 December, a
 separate work folder, not kept as the tile's layout), and its spread of
 41.5 ps shows how far the figures move from one layout to the next.
 
@@ -161,19 +162,19 @@ The tree builder already balances every gated branch with the gate's own
 delay counted: at the gates' clock pins the latency runs from 90 to 181 ps,
 but at the registers behind the 34 gates it runs from 242.3 to 255.2 ps
 (12.9 ps) on the layout of 10:05, and from 245.6 to 261.5 ps (15.9 ps) and
-248.5 to 262.2 ps (13.7 ps) on those of 09:09 and 09:25. The clock tree
-scripts were therefore left as they were.
+248.5 to 262.2 ps (13.7 ps) on those of 09:09 and 09:25, all of 24 December.
+The clock tree scripts were therefore left as they were.
 
 What moved T6 and T8 was their data paths. Their worst paths lay 91 to
 197 ps inside the period, beyond any repair margin below 90 ps, so they kept
 the slowest cells that synthesis had chosen for area (chains of AND2 to AND5
 in the evaluator's log2 negation, chains of OR gates in the formatters'
-range test). From 09:09 to 09:25 the worst paths took 54 ps (T6) and 59 ps
-(T8) longer in their logic and wires alone. The
-fix was made in the RTL (``rtl_changes.rst``): T6 now completes the lanes'
-magnitude and takes the evaluator's clamp, and T8 takes the normalisation
-shift, so that their paths are built to the period like the others'. At a
-10 ps margin the routed tile then leaves 66.1 ps of the 90 ps in hand.
+range test). From 09:09 to 09:25 on 24 December the worst paths took 54 ps
+(T6) and 59 ps (T8) longer in their logic and wires alone. The fix was made in
+the RTL (``rtl_changes.rst``): T6 now completes the lanes' magnitude and takes
+the evaluator's clamp, and T8 takes the normalisation shift, so that their
+paths are built to the period like the others'. At a 10 ps margin the routed
+tile then leaves 66.1 ps of the 90 ps in hand.
 
 The outline stays at 54 x 96.39 um. The wider T7 registers raise the
 estimated utilization at the final layout from 58.0% to 59.7%, and the routed
@@ -202,14 +203,14 @@ port-register skew     8.2 ps       8.7 ps       46.9 ps
 clock slew             26.2 ps      26.3 ps      60 ps
 ====================== ============ ============ ============
 
-The first column is the layout of 10:20 (``signoff run signoff/sfu_tile.toml
--j 4 --only slack,electrical,clocks``, 6 min 42 s), the second the whole
-sign-off run of 04:00 below. The tree has a latency of 241.3 to 252.1 ps and
-10.8 ps of skew. Repair added 190 buffers and 874 hold buffers after the tree
-and 207 hold buffers after global routing.
+The first column is the layout of 10:20 on 24 December (``signoff run
+signoff/sfu_tile.toml -j 4 --only slack,electrical,clocks``, 6 min 42 s), the
+second the whole sign-off run of 04:00 on 24 December below. The tree has a
+latency of 241.3 to 252.1 ps and 10.8 ps of skew. Repair added 190 buffers and
+874 hold buffers after the tree and 207 hold buffers after global routing.
 
-The stage and sign-off tables below are those of the layout of 03:49 and its
-sign-off run of 04:00, on the RTL before the change.
+The stage and sign-off tables below are those of the layout of 03:49 on
+24 December and its sign-off run of 04:00, on the RTL before the change.
 
 Stages
 ------

@@ -1,11 +1,11 @@
 Top placement
 =============
 
-The top netlist of 22:47 was placed with ``make place-top`` at 4 threads on the
-480 by 192 um floorplan, with interim tile views written from the tile's
-placed database. Every figure that crosses a tile boundary therefore rests on
-those views and is an estimate. Timing is at SS with scan flops, clock gates,
-OCV and uncertainty on ideal clocks.
+The top netlist of 22:47 on 23 December was placed with ``make place-top`` at
+4 threads on the 480 by 192 um floorplan, with interim tile views written from
+the tile's placed database. Every figure that crosses a tile boundary
+therefore rests on those views and is an estimate. Timing is at SS with scan
+flops, clock gates, OCV and uncertainty on ideal clocks.
 
 Runs
 ----

@@ -8,8 +8,8 @@ taken through the clock tree, global and detailed routing, fill and GDS on
 the tile's routed views of the same run (``make finish-top``, 4 threads), its
 views written one corner to a session (``make views-top``), and ``signoff
 run signoff/sfu_top.toml -j 8 --record`` run whole. Its layout is that of the
-top flow of 03:44 in the working tree (identical DEF). The section
-"Release 1.0 run" and those after it keep the records of the earlier
+top flow of 03:44 on 25 December in the working tree (identical DEF). The
+section "Release 1.0 run" and those after it keep the records of the earlier
 layouts.
 
 Release 1.1 run
@@ -52,10 +52,10 @@ release 1.1:
   ``sram_clocks.tcl`` hangs it on its slot's tap after the tree, with the
   gate sized up from the RTL's ICGx1 to ICGx4. With ICGx1 the edge at the
   SRAM's 25 fF pin was 386 ps at SS, against the 320 ps slew limit
-  (``electrical`` failed on the clean run of 03:04), and the SRAMs led their
-  feeders by only 21 to 26 ps at FF as the tree was built. With ICGx4 they
-  lead by 36.3 to 51.5 ps at FF, and none of the 1,104 SRAM inputs ends on
-  a hold buffer.
+  (``electrical`` failed on the clean run of 03:04 on 25 December), and the
+  SRAMs led their feeders by only 21 to 26 ps at FF as the tree was built.
+  With ICGx4 they lead by 36.3 to 51.5 ps at FF, and none of the 1,104 SRAM
+  inputs ends on a hold buffer.
 * The router's repair no longer buffers nets into and over the tiles and
   SRAMs against crosstalk (``tools/router_top.tcl``). After global routing it
   had inserted 7,194 buffers in 6,894 nets on this RTL, and now inserts 4.
@@ -170,23 +170,24 @@ targets; and each failed on its bad input.
 Earlier layouts
 ---------------
 
-The top's first whole sign-off of the frozen RTL ran on the layout of 05:55,
-on the tile's routed views of 03:49 (``signoff run signoff/sfu_top.toml
---record``, 06:00, 92 minutes), and ended in SIGNOFF PASS.
+On 24 December the top's first whole sign-off of the frozen RTL ran on the
+layout of 05:55, on the tile's routed views of 03:49 (``signoff run
+signoff/sfu_top.toml --record``, 06:00, 92 minutes), and ended in SIGNOFF
+PASS.
 
-An earlier layout of the same RTL (03:55) passed slack, crossings and ir but
-failed ``exceptions``: the two bounds on the reset gates at the pins matched
-no path. The reset selection is now built of kit cells, so the only path from
-``rst_n`` to ``op_ready`` and ``res_valid`` runs through the clear arc of the
-synchronizer's flops, which the timer searches only when
+An earlier layout of the same RTL (03:55 on 24 December) passed slack,
+crossings and ir but failed ``exceptions``: the two bounds on the reset gates
+at the pins matched no path. The reset selection is now built of kit cells, so
+the only path from ``rst_n`` to ``op_ready`` and ``res_valid`` runs through
+the clear arc of the synchronizer's flops, which the timer searches only when
 ``sta_preset_clear_arcs_enabled`` is set. Unseen, that path had grown to
 795 ps against the 518 ps that the bound leaves after the output delay. The
 SDC now sets the variable in functional mode, the global-route stage sets it
-again, and the rebuilt layout meets the bound with 94.6 ps in hand
-(``make own-reset-gate``). With the variable set, synthesis maps the top
-differently (22,588 cells instead of 22,733), and the layout of 05:55 is built
-from that netlist. A layout of 05:17 had kept the older netlist, because the
-layout's rule did not see the synthesis as out of date, and was dropped.
+again, and the rebuilt layout meets the bound with 94.6 ps in hand (``make
+own-reset-gate``). With the variable set, synthesis maps the top differently
+(22,588 cells instead of 22,733), and the layout of 05:55 is built from that
+netlist. A layout of 05:17 on 24 December had kept the older netlist, because
+the layout's rule did not see the synthesis as out of date, and was dropped.
 
 Clock tree
 ----------
@@ -366,12 +367,12 @@ the same netlist.
 Hold buffers
 ------------
 
-Every figure here comes from runs on the tile's routed views of 03:49, taken
-read-only. The baseline is the unchanged scripts taken to global route
-(``build/flow_top_base``). The clock report of each stage now counts the hold
-buffers by the flops that their chains reach, through at most three cells of
-logic: a scan input (scan), a collector register (collector) or anything else
-(other).
+Every figure here comes from runs on the tile's routed views of 03:49 on
+24 December, taken read-only. The baseline is the unchanged scripts taken to
+global route (``build/flow_top_base``). The clock report of each stage now
+counts the hold buffers by the flops that their chains reach, through at most
+three cells of logic: a scan input (scan), a collector register (collector) or
+anything else (other).
 
 The baseline's 12,622 buffers did not split as first thought. The largest
 class is the operand inputs into the feeders' IN registers (7,223 buffers on
@@ -395,14 +396,14 @@ Three changes were made after the tree is built (``post_cts.tcl``):
 * Hold repair after the tree may use the kit's HB delay cells. Repair after
   global routing still uses buffers alone.
 
-============================ ========= ========= =========== ============
-hold buffers at global route scan      collector other       all
-============================ ========= ========= =========== ============
-baseline                     3,353     1,392     7,877       12,622
-balance and chain order      222       1,531     6,585       8,338
-and delay cells (final)      221       1,626     3,801       5,648
-release, clean run of 16:12  246       1,651     3,487       5,384
-============================ ========= ========= =========== ============
+========================================== ========= ========= =========== ============
+hold buffers at global route               scan      collector other       all
+========================================== ========= ========= =========== ============
+baseline                                   3,353     1,392     7,877       12,622
+balance and chain order                    222       1,531     6,585       8,338
+and delay cells (final)                    221       1,626     3,801       5,648
+release, clean run of 16:12 on 24 December 246       1,651     3,487       5,384
+========================================== ========= ========= =========== ============
 
 The last row is the release layout (cloned steering registers, the scan
 copies' fix and the tiles' release views), of which 3,124 were added after the
@@ -442,9 +443,10 @@ At global route it read -45.5 ps of setup on the read-back path into
 its capture clock. The first congestion report of global routing shows
 overflow on 8 gcell edges (20 on the baseline).
 
-Checks on the final layout, with the tile's views and layout of 03:49
-(``signoff run`` on a copy of ``signoff/sfu_top.toml`` that points there,
-``--only slack,electrical,clocks``, folder ``build/signoff/top_slack``):
+Checks on the final layout, with the tile's views and layout of 03:49 on
+24 December (``signoff run`` on a copy of ``signoff/sfu_top.toml`` that points
+there, ``--only slack,electrical,clocks``, folder
+``build/signoff/top_slack``):
 
 ::
 
@@ -472,8 +474,8 @@ clock paths share nothing and carry 5% early and 5% late derate over about
 register's own lateness against the mean. The third attempt aimed the IN and
 interpolation gates of every feeder 20 ps earlier at FF than the tile's
 register arrival (the interpolation register copies the IN register
-directly, so it moves with it), on the placement of the clean run of 15:31
-(commit ``d331548``), taken to global route with 4 threads:
+directly, so it moves with it), on the placement of the clean run of 15:31 on
+24 December (commit ``d331548``), taken to global route with 4 threads:
 
 =========================== ============ ============= ============ ============ =========== =========
 layout at global route      hold buffers scan, coll.,  port regs    port regs    setup WNS   hold WNS
@@ -486,9 +488,9 @@ IN and interpolation gates  4,662        226, 1,598,   -70.3 ps     +39.3 ps    
 =========================== ============ ============= ============ ============ =========== =========
 
 Port registers are read from the mean arrival, against a limit of 46.9 ps.
-The first row is the clean run of 15:31; both rows are read at global route,
-before the extracted parasitics, which bring the first row's late port
-registers to +29.3 ps.
+The first row is the clean run of 15:31 on 24 December; both rows are read at
+global route, before the extracted parasitics, which bring the first row's
+late port registers to +29.3 ps.
 
 It took 891 buffers off, but the IN registers then lie 70.3 ps ahead of the
 mean at SS, where the limit is 46.9 ps: a shift chosen at FF grows by the

@@ -10,12 +10,12 @@ wires, before any repair.
 First synthesis
 ---------------
 
-======================== ======== ========= ========= ============ ==============
-run                      cells    registers area um2  worst slack  estimate
-======================== ======== ========= ========= ============ ==============
-sfu_tile, RTL of 22:01   15,692   2,940     2,285.2   -95.0 ps     met, 3 ps
-sfu_top, RTL of 22:10    22,651   8,275     14,670.3  -72.4 ps     met, 4 ps
-======================== ======== ========= ========= ============ ==============
+===================================== ======== ========= ========= ============ ==============
+run                                   cells    registers area um2  worst slack  estimate
+===================================== ======== ========= ========= ============ ==============
+sfu_tile, RTL of 22:01 on 23 December 15,692   2,940     2,285.2   -95.0 ps     met, 3 ps
+sfu_top, RTL of 22:10 on 23 December  22,651   8,275     14,670.3  -72.4 ps     met, 4 ps
+===================================== ======== ========= ========= ============ ==============
 
 The top's area includes 11,007.5 um2 of SRAM. The estimate column is the
 synthesis tool's own estimate of the layout (wires, clock tree and port
@@ -24,7 +24,8 @@ buffers).
 Interpolation lanes
 -------------------
 
-The same RTL (of 22:47) was synthesized at both legal values of INTERP_LANES.
+The same RTL (of 22:47 on 23 December) was synthesized at both legal values of
+INTERP_LANES.
 
 ============= ======== ========= ========= ============
 INTERP_LANES  cells    registers area um2  worst slack
@@ -44,8 +45,9 @@ netlist instead, at 54 by 96.4 um.
 The top against its estimate
 ----------------------------
 
-The top comes to 22,359 cells (RTL of 22:47) against the estimate of 14,000
-and the locked ceiling of 28,000. Its registers alone are 8,291:
+The top comes to 22,359 cells (RTL of 22:47 on 23 December) against the
+estimate of 14,000 and the locked ceiling of 28,000. Its registers alone are
+8,291:
 
 ================ ========== ==========================================================
 unit             registers  contents
