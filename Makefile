@@ -5,13 +5,14 @@ include tools/equivalence.mk
 include scripts/sim_checks.mk
 include scripts/checks/checks.mk
 include flow/sfu_top/top.mk
+include flow/sfu_top/eco.mk
 include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 4
 
 PHONY_CHECKS = check-reset-fanout
 PHONY_CHECKS += feed-points
-.PHONY: $(PHONY_CHECKS) signoff signoff-top all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
+.PHONY: $(PHONY_CHECKS) signoff signoff-top signoff-top-eco all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
 
 all: cases synth-tile synth-top place-tile
 
@@ -73,11 +74,19 @@ SIGNOFF_LOG = build/signoff_steps
 signoff-tile: $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/sfu_tile.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_tile
 
+# The top and its ECO are signed off side by side, beside the own checks, so
+# each run takes fewer threads.
+SIGNOFF_TOP_JOBS ?= 6
+
 signoff-top: finish-top
-	signoff run signoff/sfu_top.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top
+	signoff run signoff/sfu_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top
+
+signoff-top-eco: eco-top
+	signoff run signoff/sfu_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top_eco
 
 OWN_STEPS = scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
-	check-floorplan-tile check-floorplan-top own-checks own-checks-fault equivalence-top-cloned equivalence-top-cloned-fault
+	check-floorplan-tile check-floorplan-top own-checks own-checks-fault equivalence-top-cloned equivalence-top-cloned-fault \
+	eco-own-checks eco-scan-shift eco-reset-xcheck eco-check-floorplan
 
 # $(call SIGNOFF_STEP,STEP) runs one step, logs it, and notes a failure
 SIGNOFF_STEP = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOG)/$(1).log 2>&1 \
@@ -91,11 +100,13 @@ signoff:
 	{ $(MAKE) finish-top views-top > $(SIGNOFF_LOG)/layout-top.log 2>&1 || touch $(SIGNOFF_LOG)/layout-top.failed; }; \
 	wait
 	@test ! -e $(SIGNOFF_LOG)/layout-top.failed || { tail -20 $(SIGNOFF_LOG)/layout-top.log; exit 1; }
+	$(MAKE) eco-top views-top-eco > $(SIGNOFF_LOG)/layout-eco.log 2>&1 || touch $(SIGNOFF_LOG)/layout-eco.failed
 	$(call SIGNOFF_STEP,signoff-top) & \
+	{ test -e $(SIGNOFF_LOG)/layout-eco.failed || $(call SIGNOFF_STEP,signoff-top-eco); } & \
 	for step in $(OWN_STEPS); do $(call SIGNOFF_STEP,$$step); done; \
 	wait
 	@failed=$$(cd $(SIGNOFF_LOG) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
-	tail -n 1 $(SIGNOFF_LOG)/signoff-tile.log $(SIGNOFF_LOG)/signoff-top.log; \
+	tail -n 1 $(SIGNOFF_LOG)/signoff-tile.log $(SIGNOFF_LOG)/signoff-top.log $(SIGNOFF_LOG)/signoff-top-eco.log; \
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed: $$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 

@@ -5,6 +5,11 @@ HANDOFF_TILE = $(HANDOFF_DIR)/sfu_tile
 HANDOFF_TOP = $(HANDOFF_DIR)/sfu_top
 HANDOFF_MODES = func shift
 
+# Since release 1.2 the top is handed off from its ECO's layout.
+HANDOFF_TOP_RESULTS = $(ECO_RESULTS)
+HANDOFF_TOP_VIEW_DIR = $(ECO_VIEW_DIR)
+HANDOFF_TOP_FLOW = $(FLOW_ECO)
+
 # $(call HANDOFF_FILES,DESIGN) lists what each level hands off
 HANDOFF_VIEWS = $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(call HANDOFF_VIEWS,$(1)) $(1).v $(1)_slow.spef $(1)_fast.spef \
@@ -44,14 +49,14 @@ $(addprefix $(HANDOFF_TILE)/,$(call HANDOFF_VIEWS,sfu_tile)): $(HANDOFF_TILE)/%:
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/sfu_top.gds: $(TOP_RESULTS)/6_final.gds
+$(HANDOFF_TOP)/sfu_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # views-top names only the LEF as its target, and writes the Liberty with it
-$(addprefix $(HANDOFF_TOP)/,$(call HANDOFF_VIEWS,sfu_top)): $(TOP_VIEW_DIR)/sfu_top.lef
+$(addprefix $(HANDOFF_TOP)/,$(call HANDOFF_VIEWS,sfu_top)): $(HANDOFF_TOP_VIEW_DIR)/sfu_top.lef
 	mkdir -p $(@D)
-	cp $(TOP_VIEW_DIR)/$(@F) $@
+	cp $(HANDOFF_TOP_VIEW_DIR)/$(@F) $@
 
 $(HANDOFF_TOP)/sfu_top_pin_order.csv: $(TOP_WORK)/sfu_top_pin_order.csv
 	mkdir -p $(@D)
@@ -65,10 +70,10 @@ $(addprefix $(HANDOFF_TILE)/sfu_tile,.v _slow.spef _fast.spef) &: $(TILE_RESULTS
 	    HANDOFF_CORNER=$$corner HANDOFF_OUT=$(abspath $(HANDOFF_TILE))); \
 	done
 
-$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(TOP_RESULTS)/6_final.odb $(STAMP_DIR)/handoff.sha
+$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(STAMP_DIR)/handoff.sha
 	mkdir -p $(HANDOFF_TOP)
 	for corner in slow fast; do \
-	  $(call HANDOFF_RUN,$(FLOW_TOP),sfu_top_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \
+	  $(call HANDOFF_RUN,$(HANDOFF_TOP_FLOW),sfu_top_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \
 	    $(HANDOFF_TILE_VIEWS) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(abspath $(HANDOFF_TOP))); \
 	done
 
@@ -80,7 +85,7 @@ $(HANDOFF_TILE)/sfu_tile_%.sdc: $(HANDOFF_TILE)/sfu_tile_slow.spef $(HANDOFF_TIL
 
 $(HANDOFF_TOP)/sfu_top_%.sdc: $(HANDOFF_TOP)/sfu_top_slow.spef $(HANDOFF_TOP)/sfu_top_fast.spef \
 		$(HANDOFF_TILE)/sfu_tile_slow.lib $(HANDOFF_TILE)/sfu_tile_fast.lib $(STAMP_DIR)/handoff.sha
-	$(call HANDOFF_RUN,$(FLOW_TOP),sfu_top_constraints_$*,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl \
+	$(call HANDOFF_RUN,$(HANDOFF_TOP_FLOW),sfu_top_constraints_$*,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl \
 	  $(HANDOFF_TILE_VIEWS) SIGNOFF_MODE=$* HANDOFF_OUT=$(abspath $(HANDOFF_TOP)))
 
 # Every SDC is read back in the static timer, with no helper, onto the
@@ -106,6 +111,6 @@ $(HANDOFF_LOGS)/read_back_sfu_top_%.log: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FIL
 # file list with sizes and checksums, and the run that the files come from
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK) $(STAMP_DIR)/handoff.sha
 	sh $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF_DIR) sfu_tile=$(TILE_RESULTS)/6_final.odb \
-	  sfu_top=$(TOP_RESULTS)/6_final.odb > $@.part
+	  sfu_top=$(HANDOFF_TOP_RESULTS)/6_final.odb > $@.part
 	mv $@.part $@
 	cat $@

@@ -64,7 +64,7 @@ CHECK_RUN = mkdir -p $(CHECK_DIR); \
 	exit $$status
 
 OWN_CHECKS = own-stage-balance own-control-fanout-tile own-control-fanout-top own-slvt-share-tile own-slvt-share-top \
-	own-flat-timing-setup own-flat-timing-hold own-flat-timing-hold-shift own-reset-gate \
+	own-flat-timing-setup own-flat-timing-setup-shift own-flat-timing-hold own-flat-timing-hold-shift own-reset-gate \
 	own-clock-slew-tile-func own-clock-slew-tile-shift own-clock-slew-top-func own-clock-slew-top-shift
 
 .PHONY: own-checks own-checks-fault own-control-fanout own-slvt-share own-flat-timing own-clock-slew $(OWN_CHECKS)
@@ -82,7 +82,7 @@ own-checks:
 
 own-control-fanout: own-control-fanout-tile own-control-fanout-top
 own-slvt-share: own-slvt-share-tile own-slvt-share-top
-own-flat-timing: own-flat-timing-setup own-flat-timing-hold own-flat-timing-hold-shift
+own-flat-timing: own-flat-timing-setup own-flat-timing-setup-shift own-flat-timing-hold own-flat-timing-hold-shift
 own-clock-slew: own-clock-slew-tile-func own-clock-slew-tile-shift own-clock-slew-top-func own-clock-slew-top-shift
 
 # stand-in netlists and parasitics
@@ -130,7 +130,11 @@ own-flat-timing-hold: $(FLAT_INPUTS)
 	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
 
 # The scan chains cross from each tile into its slot's band registers, so
-# hold in shift mode is timed flat as well.
+# shift mode is timed flat as well.
+own-flat-timing-setup-shift: $(FLAT_INPUTS)
+	@$(call CHECK_RUN,flat_timing_setup_shift,env $(FLAT_CHECK_ENV) TIMING_CORNER=slow SIGNOFF_MODE=shift \
+	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
+
 own-flat-timing-hold-shift: $(FLAT_INPUTS)
 	@$(call CHECK_RUN,flat_timing_hold_shift,env $(FLAT_CHECK_ENV) TIMING_CORNER=fast SIGNOFF_MODE=shift \
 	  $(STA_CHECK) $(CHECK_SCRIPTS)/flat_timing.tcl)
