@@ -5,8 +5,8 @@ Vejle-SFU integration
 clocks (``clk`` at 938 ps, ``reg_clk`` at 5 ns) and 2,250 signal pins on its
 south and west edges. It contains the eight ``sfu_tile`` blocks and eight
 ``fakeram_256x128`` table SRAMs, and its GDS holds the tiles' layouts. Ports
-and registers are specified in :doc:`interface`, function and floorplan in
-:doc:`specification`.
+and registers are specified in the Vejle-SFU interface, function and
+floorplan in the Vejle-SFU specification.
 
 Figures below come from release 1.0: the layouts of the clean ``make
 signoff`` of 16:12 on 24 December (commit ``9da30b0``) and their sign-off runs
@@ -42,6 +42,38 @@ no SRAM layout, so the SRAM cells of the GDS are empty, and the SRAM layout
 is to be supplied at chip assembly. The kit's extraction rules have a single
 process corner, so the SS and FF SPEF files are equal and the corners differ
 only in their cell libraries.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one result. The sine (``op_code`` 4) of -0 and of every
+negative denormal returns -0 (0x80000000), where release 1.1 returned +0. The
+sine of +0, the cosine of either zero, inactive lanes and interpolation are
+unchanged. The rule is given in the Vejle-SFU specification (Argument
+decoding) and the result at the ports in the Vejle-SFU interface (Where
+requests meet).
+
+The change is an ECO on the routed top of release 1.1. It adds three gates to
+the argument decode of each of the eight feeders, places them in free sites
+beside their feeder without moving any cell, and routes again only the nets
+that it touches. The tiles and their files are those of release 1.1. For the
+top, the following holds:
+
+* the LEF keeps its pins and outline, and the pin-order file is unchanged;
+* the Liberty views keep their pins and arcs, and the SDC its port budgets;
+* the power grid and its M9 supply pins are unchanged;
+* the GDS, the Liberty views, the routed netlist and both SPEF files are
+  written anew from the ECO's layout, which ``make handoff`` takes in place of
+  release 1.1's.
+
+The ECO adds cells, so it changes the base layers as well as the metal. The
+base of release 1.1 holds no spare cells, and a metal-only version of the
+change would need spare cells placed in the base. The ECO's top is signed off
+at a level of its own (``signoff/sfu_top_eco.toml``) against the synthesis of
+the patched RTL, with a check that the ports, pins, pin order, outline, clock
+tree and placement of release 1.1 are kept. Its timing, power and IR drop
+will be given in the record of the release 1.2 run (see
+``runs/release_1.2.rst``).
 
 Outline and abutment
 --------------------
@@ -178,6 +210,14 @@ In the top these are the two reset-gate bounds, the false paths to
 ``clk`` and ``reg_clk``. The views therefore time those paths tighter than
 sign-off does. Timing the SM against the netlist, SPEF and SDC gives the
 layout's own figures.
+
+Crosstalk
+---------
+
+Sign-off includes no crosstalk analysis. Since release 1.1 the top also
+carries no crosstalk buffering, because the router's crosstalk cures are
+turned off at the top. The SM's own noise analysis must therefore cover the
+band's buses (the nets between the feeders, the SRAMs and the tiles).
 
 Power
 -----

@@ -2,8 +2,8 @@ Vejle-SFU interface
 ===================
 
 This is what is seen at the ports and registers of ``sfu_top`` and at the
-ports of the hardened tile ``sfu_tile``. The arithmetic is given in
-:doc:`specification`.
+ports of the hardened tile ``sfu_tile``. The arithmetic is given in the
+Vejle-SFU specification.
 
 Top-level ports
 ---------------
@@ -144,6 +144,11 @@ write and read-back together          they are one at a time: the register side 
 warp offered before the enable bit    not accepted; op_ready is low
 reserved opcode                       accepted as a transcendental warp; every active lane returns
                                       0x7FC00000
+sine of -0 or of a negative denormal  an active lane returns 0x80000000 (-0) since the ECO of release 1.2
+(op_code 4, E = 0, s = 1)             (patch ``eco/sine_negative_zero.patch``), where release 1.1
+                                      returned 0x00000000. The sine of +0 or of a positive denormal
+                                      still returns 0x00000000, the cosine of either zero 0x3F800000,
+                                      and an inactive lane 0x00000000
 rst_n during a warp                   the warp is dropped and res_valid stays low for it
 rst_n during a command                if the table write has taken its SRAM cycle, the word is written;
                                       otherwise the command runs again after the reset, since the

@@ -35,7 +35,7 @@ Tile t serves lanes 4t to 4t+3 in both classes. A transcendental warp reaches
 tile t as one lane per cycle for four cycles (quarter q carries lane 4t+q). An
 interpolation warp gives tile t quad t, whose four operand words are A (lane
 4t), B (lane 4t+1), C (lane 4t+2) and the pixel position (lane 4t+3, x in bits
-15 to 0 and y in bits 31 to 16). Lanes whose mask bit is 0 return zero. The
+15 to 0 and y in bits 31 to 16). Lanes whose mask bit is 0 return +0. The
 mask has no other effect, so an interpolation quad is evaluated whenever its
 tile is reached.
 
@@ -120,9 +120,9 @@ log2      NaN: NaN.              index = 256 + m[22:16], dx = {m[15:0], 0},     
           with s = 1: +0.        index = 384 + fr[22:17], dx = fr[16:0],
                                  sign = 0
 sin, cos  NaN or inf: NaN.       R = (M << (E - 125)) mod 2^25 for E >= 125,      0
-                                 else M >> (125 - E), 0 for E = 0.
-                                 R negated modulo 2^25 when s = 1.
-                                 cosine adds 2^23 modulo 2^25.
+          sin with E = 0 and     else M >> (125 - E), 0 for E = 0.
+          s = 1: zero, sign 1    R negated modulo 2^25 when s = 1.
+          (release 1.2).         cosine adds 2^23 modulo 2^25.
                                  q = R[24:23], t = R[22:0], w = q[0] ? ~t : t.
                                  index = 448 + w[22:17], dx = w[16:0],
                                  sign = q[1]
@@ -132,6 +132,13 @@ reserved  every lane: NaN
 For the sine, R is the argument's fraction of a revolution in units of 2^-25,
 so any finite argument is accepted and the shader's reduction only sets its
 accuracy. The shifts of the 2^x and sine rows drop every bit shifted out.
+
+The sine of -0 and of a negative denormal is -0, the rule of IEEE 754-2019
+(clause 9.2) that the SM's shader ISA takes. This rule is the ECO of release
+1.2 (patch ``eco/sine_negative_zero.patch``), and release 1.1 returned +0
+there. Such a lane reads the word of index 448 as in release 1.1, because a
+zero lane does not use the word. Every other sine whose F is 0 gives +0 by the
+rule of Rounding and range, for example sin(-0.5), sin(-1.0) and sin(-2^-126).
 
 Polynomial evaluation
 ---------------------
@@ -526,3 +533,12 @@ reset selection of kit cells     sign-off of the top, crossings: ``rst_n``
 read-back select decoded into    sign-off of the top, setup at SS: -45.0 ps on
 a register for each slot         the read-back select to ``read_word_q``
 ================================ ============================================
+
+Release 1.2 leaves ``rtl/``, ``model/``, the testbench and the vectors as
+they were in release 1.1, and ``make`` still rebuilds release 1.1 from them. Its
+one change of function, the sine of -0 (Argument decoding), is the patch
+``eco/sine_negative_zero.patch`` to the feeder's argument decode
+(``sfu_feeder_decode``), the model, the testbench and the vectors.
+``make eco-top`` applies it to a copy of the sources in ``build/eco/src``, and
+the model and RTL of that copy implement this specification. The tiles do not
+change.
