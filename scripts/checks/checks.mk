@@ -1,7 +1,10 @@
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 CHECK_DIR ?= build/own_checks
 CHECK_THREADS ?= 4
-CHECK_TIMEOUT ?= 900
+# The longest check, flat hold timing of the top, took 436 s alone and 384 s
+# beside a sign-off run at 8 threads. A budget of four times that leaves room
+# for make signoff, which signs off the top and its ECO beside these checks.
+CHECK_TIMEOUT ?= 1800
 CHECK_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # inputs
