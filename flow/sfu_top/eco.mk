@@ -147,3 +147,13 @@ $(ECO_VIEW_DIR)/sfu_top.lef: $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/top-views.s
 	    VIEW_CORNER=$$corner TOP_VIEW_DIR=$(ECO_VIEW_DIR) TOP_VIEW_SDC=$(ECO_VIEW_DIR)/sfu_top_views.sdc \
 	    TILE_TYPICAL_LIB=$(TILE_TYPICAL_LIB) > /dev/null || exit 1; \
 	done
+
+# The net finder has to stop on a netlist whose lane selects carry another
+# name, since feeder 0's sign and zero then match no net.
+.PHONY: eco-nets-fault
+
+eco-nets-fault: $(ECO_DIR)/nets.tcl
+	sed 's/u_issue\.slot_lane_select_q\[0\]/u_issue.renamed_q[0]/' $(ECO_DIR)/base.v > $(ECO_DIR)/base_fault.v
+	! cmp -s $(ECO_DIR)/base.v $(ECO_DIR)/base_fault.v
+	status=0; python3 $(FLOW_TOP_DIR)/eco_nets.py $(ECO_DIR)/base_fault.v $(ECO_LIBS) > $(ECO_DIR)/nets_fault.tcl || status=$$?; \
+	grep -h ": 0 nets\|registers" $(ECO_DIR)/nets_fault.tcl | head -3; test $$status -eq 1

@@ -1,5 +1,6 @@
-"""Windows of the die that an ECO touched: its new or changed cells and every
-net whose wiring differs between the start and the final DEF.
+"""Windows of the die that an ECO touched: its new, changed or removed cells,
+its fill where it differs, and every net whose wiring differs between the
+start and the final DEF.
 
 usage: eco_windows.py DIE_W DIE_H START.def FINAL.def [RUN_DIR ...]
 Prints the touched windows as column,row on the sign-off command's grid (as
@@ -52,12 +53,19 @@ def main():
     def window(x, y):
         return min(columns - 1, max(0, int(x // width))), min(rows - 1, max(0, int(y // height)))
 
+    # Fill cells are named anew when they are placed again, so they are
+    # compared by master and place.
     touched = {}
     for name, (master, x, y) in final_cells.items():
-        if FILL.match(master):
-            continue
-        if start_cells.get(name) != (master, x, y):
+        if not FILL.match(master) and start_cells.get(name) != (master, x, y):
             touched.setdefault(window(x, y), set()).add(f"cell {name}")
+    for name, (master, x, y) in start_cells.items():
+        if not FILL.match(master) and name not in final_cells:
+            touched.setdefault(window(x, y), set()).add(f"cell {name} (removed)")
+    start_fill = {place for place in start_cells.values() if FILL.match(place[0])}
+    final_fill = {place for place in final_cells.values() if FILL.match(place[0])}
+    for master, x, y in start_fill ^ final_fill:
+        touched.setdefault(window(x, y), set()).add(f"fill {master} at {x:g} {y:g}")
     changed = [net for net in start_nets.keys() | final_nets.keys() if start_nets.get(net) != final_nets.get(net)]
     for net in changed:
         before, after = start_nets.get(net, set()), final_nets.get(net, set())
