@@ -70,7 +70,8 @@ $(addprefix $(HANDOFF_TILE)/sfu_tile,.v _slow.spef _fast.spef) &: $(TILE_RESULTS
 	    HANDOFF_CORNER=$$corner HANDOFF_OUT=$(abspath $(HANDOFF_TILE))); \
 	done
 
-$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(STAMP_DIR)/handoff.sha
+$(addprefix $(HANDOFF_TOP)/sfu_top,.v _slow.spef _fast.spef) &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.sdc \
+		$(STAMP_DIR)/handoff.sha
 	mkdir -p $(HANDOFF_TOP)
 	for corner in slow fast; do \
 	  $(call HANDOFF_RUN,$(HANDOFF_TOP_FLOW),sfu_top_parasitics_$$corner,RUN_SCRIPT=$(HANDOFF_SCRIPTS)/parasitics.tcl \

@@ -16,7 +16,7 @@ FLOW_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco-top eco-source eco-synth eco-difference eco-checks
 
-eco-top: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/sfu_top/sfu_top.v $(ECO_DIR)/design.json
+eco-top: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.sdc $(ECO_SYNTH_DIR)/sfu_top/sfu_top.v $(ECO_DIR)/design.json
 
 # the patched copy of the project's sources, and its vectors checked against
 # its model
@@ -90,6 +90,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_DIR)/nets.tcl $(ST
 	  > /dev/null || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	test -f $@
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# The final report takes the constraints of the fill stage, and the stock
+# flow copies them only from a routing stage, which the ECO has not.
+$(ECO_RESULTS)/6_final.sdc: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $@
 
 # final report, extraction and the GDS merge of the stock flow
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
