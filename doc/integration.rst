@@ -71,9 +71,10 @@ base of release 1.1 holds no spare cells, and a metal-only version of the
 change would need spare cells placed in the base. The ECO's top is signed off
 at a level of its own (``signoff/sfu_top_eco.toml``) against the synthesis of
 the patched RTL, with a check that the ports, pins, pin order, outline, clock
-tree and placement of release 1.1 are kept. Its timing, power and IR drop
-will be given in the record of the release 1.2 run (see
-``runs/release_1.2.rst``).
+tree and placement of release 1.1 are kept. In the release 1.2 run
+(``runs/release_1.2.rst``) it kept setup at +33.0 ps (+34.9 ps before the
+ECO) and hold at +10.1 ps, took 111.5 mW on the stream and dropped 0.56% on
+VDD and 0.88% on VSS.
 
 Outline and abutment
 --------------------

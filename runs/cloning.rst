@@ -151,3 +151,19 @@ machine loaded) and again alone in the working tree on the identical layout
 for which it found no partner. The fault run still ended with exit 1. The
 sign-off command's ``equiv`` and ``rtl`` checks, which compare the routed top
 with its copies against the RTL, pass on this layout.
+
+Release 1.2
+-----------
+
+The proof of the copies now has two links (``tools/README.rst``): the placed
+layout before cloning (``3_4_place_resized.def``, whose netlist the detailed
+placement leaves unchanged) against the RTL, then the layout with its copies
+(``3_place.def``) against that layout, with each copy mapped to its original
+and every other register held to its name. On release 1.1's layout the links
+ended EQUIVALENT in 10.6 s and 21.2 s (exit 0), and the fault run, a copy
+whose D and SE pins are swapped, ended NOT-EQUIVALENT (exit 1) in 59 s. In
+the clean run of release 1.2 (10:49 on 25 December), which rebuilt the same
+31 copies, the two links took 40 s together and the fault run 68 s. A proof
+that matches the copies to their originals, as the synthesis manual's entry
+on register copies advises, was what the single proof against the RTL
+lacked, not its budget.

@@ -124,3 +124,25 @@ and not proved:
 
 Mutants 6 and 105 change only which cycles a register is clocked in, which
 is the power that release 1.1 recovers. No test at the ports can see them.
+
+Release 1.2
+-----------
+
+The clean ``make signoff`` of 10:49 on 25 December drew the tile's mutants
+from the same RTL as release 1.1. All 30 of the first draw were caught, and
+18 of the 20 control mutants (90%). Mutants 6, 96 and 105 were set aside by
+the check's rule. Two survived, both listed misses read from the RTL and not
+proved:
+
+* 99, ``t1_valid`` stuck at 1 in ``lane_start`` (``rtl/sfu_tile.sv`` line
+  165), as in release 1.1.
+* 100, ``in_valid`` stuck at 1 in the enable of ``u_gate_t1_quad`` (line
+  179), which clocks the quad register in idle cycles and for transcendental
+  lanes too. No logic reads it then, as for mutant 6 of release 1.1.
+
+The ECO's level, ``sfu_top_eco``, draws its mutants from the patched RTL and
+runs the patched bench. All 30 and all 20 control mutants were caught, in
+the development run and in the clean run. Neither draw held a mutant of the
+new term (``sine_negative_zero`` in ``sfu_feeder_decode``), so the mutants
+say nothing of it. The patched bench's own runs on both RTLs
+(``eco_sine_negative_zero.rst``) show that it detects the change.

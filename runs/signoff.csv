@@ -34,3 +34,21 @@ sfu_top,setup_slack_ns,0.034927
 sfu_top,synth_cells,22587
 sfu_top,timed_endpoints,42202
 sfu_top,wire_length_um,539102
+sfu_top_eco,bench_ipa_pixels_per_cycle,32
+sfu_top_eco,bench_latency_cycles,14
+sfu_top_eco,bench_sfu_lanes_per_cycle,8
+sfu_top_eco,bench_stream_end_ns,37834
+sfu_top_eco,bench_stream_start_ns,35130
+sfu_top_eco,cell_area_um2,5383.24
+sfu_top_eco,core_area_um2,43484.1
+sfu_top_eco,die_area_um2,92160
+sfu_top_eco,excepted_endpoints,4945
+sfu_top_eco,exceptions,18
+sfu_top_eco,hold_slack_ns,0.010136
+sfu_top_eco,max_delays_ns,15.938
+sfu_top_eco,period_ns,0.938
+sfu_top_eco,power_mw,111.488
+sfu_top_eco,setup_slack_ns,0.033024
+sfu_top_eco,synth_cells,22629
+sfu_top_eco,timed_endpoints,42202
+sfu_top_eco,wire_length_um,539337
