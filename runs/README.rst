@@ -51,6 +51,13 @@ date       run                      stage reached WNS      TNS       hold WNS ov
 2026-12-25 top route 03:44          GDS           +25.2    0         +10.5    --        --    --           ``top_signoff.rst``
 2026-12-25 make signoff 04:15, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    ``release_1.1.rst``
 2026-12-25 make signoff 04:15, top  sign-off      +34.9    --        +10.1    --        0     92,160 die   ``release_1.1.rst``
+2026-12-25 ECO 09:43, estimate      GDS           +13.4    --        +10.4    0         0     24 cells     ``eco_sine_negative_zero.rst``
+2026-12-25 ECO sign-off 09:44       sign-off      +33.0    --        +10.1    --        0     92,160 die   ``eco_sine_negative_zero.rst``
+2026-12-25 make signoff 10:49, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    ``release_1.2.rst``
+2026-12-25 make signoff 10:49, top  sign-off      +34.9    --        +10.1    --        0     92,160 die   ``release_1.2.rst``
+2026-12-25 make signoff 10:49, ECO  sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.2.rst``
+2026-12-25 ECO --release 12:49      sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.2.rst``
+2026-12-25 ECO drc draws 12:49      drc           --       --        --       --        0     --           ``drc_coverage.rst``
 ========== ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 on 24 December
@@ -132,6 +139,13 @@ The runs of 25 December are on the RTL and flow of release 1.1.
   answer. Every other own step passed, and both fault runs
   (``own-checks-fault``, ``equivalence-top-cloned-fault``) saw their bad
   inputs fail (``release_1.1.rst``).
+
+* 10:49 on 25 December, commit ``04847f0``: the release 1.2 run, which
+  rebuilt the tile, the top of release 1.1 and the ECO. SIGNOFF PASS at all
+  three levels (ECO top: setup +33.0 ps, hold +10.1 ps, 111.5 mW, IR 0.56%
+  VDD and 0.88% VSS), 107 minutes with nothing else on the machine, and every
+  own step passed (``release_1.2.rst``). The top of release 1.1 came out
+  with the same final DEF as in the run of 04:15.
 
 A tile from an empty build is the same at every run of the same commit and
 thread count: the runs of 15:31 and 16:12 on 24 December gave an identical
