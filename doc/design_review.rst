@@ -189,3 +189,85 @@ Minor
        tile.
      - The top's detailed route and the ``routing`` and ``drc`` items of its
        sign-off (``runs/top_signoff.rst``)
+
+Speed grade 1,200 MHz
+---------------------
+
+The section Speed grade 1,200 MHz of the specification was read in the same
+way, against the requirements and the run records of the released design, by
+an engineer who had no part in it, with every budget recomputed at 833 ps.
+The specification was then fixed. The grade's runs are to be recorded in
+``runs/grade_1200.rst``.
+
+Serious
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - The first plan scaled the port delays with the period, to 333 ps in
+       and 373 ps out (375 and 420 ps times 833/938). The requirements give
+       375 and 420 ps as fixed figures, so the scaled ones eased them.
+     - The grade keeps 375 and 420 ps, which leaves 430 ps for the input
+       path and 385 ps for the output path.
+     - The ``op_*`` and ``res_*`` port-budget items of ``sfu_top_1200``'s
+       sign-off, in both modes (``runs/grade_1200.rst``)
+   * - G2
+     - The path from ``rst_n`` to ``op_ready`` and ``res_valid`` must fit in
+       833 - 420 = 413 ps. It crosses the band, and it measured 463 ps on
+       release 1.0's layout and 396 ps on release 1.1's.
+     - A budget row for the reset gate, and the synchronizer, the gates and
+       their route placed for the bound in the grade's floorplan.
+     - ``make own-reset-gate`` at 833 ps on the grade's routed top, in the
+       clean run (``runs/grade_1200.rst``)
+   * - G3
+     - The SRAM clock's lead was counted only as a gain to the read path. It
+       is taken from the address path, through the feeder's argument decode
+       of about 20 levels, which was the top's worst placed path at 938 ps
+       (-10.7 ps on ideal clocks) and starts about 115 ps short at 833 ps.
+       The lead cannot go below what the SRAM's 50 ps input hold at FF
+       needs.
+     - A budget row for the address path, the lead kept at the least value
+       that the SRAM's input hold needs, and SLVT and sizing given to the
+       decode first.
+     - Placed timing of the SRAM address path class at SS before the clock
+       tree. After the tree, the lead at FF and the SRAM input hold with no
+       hold buffer on an SRAM pin. The address and read paths met at SS
+       after routing (``runs/grade_1200.rst``)
+
+Moderate
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - G4
+     - The hold aim assumed that SLVT and upsizing would ease hold repair.
+       They make paths faster at FF, so they need more hold delay, and the
+       operand inputs' hold buffers (about 60 ps each at FF) take about
+       100 ps of the 430 ps input path at SS.
+     - No hold buffer is SLVT, the hold buffers are counted in the input
+       budget, and the count is reported by class at the clock tree and
+       after global routing against the aim of 3,000.
+     - The hold-buffer count by class at the clock tree and after global
+       routing in the grade's top record, and setup of the operand input
+       class at SS after repair (``runs/grade_1200.rst``)
+   * - G5
+     - Eight tiles at a goal of 7.27 mW, with the SRAMs' Liberty power and
+       the top's own cells scaled from release 1.1, came to 129.8 mW against
+       the top's goal of 126.9 mW.
+     - The tile's goal is 6.91 mW, so that the parts add up to the top's
+       goal.
+     - The ``power_mw`` goals of both of the grade's levels, with the
+       testbench at ``+period_ns=0.833`` (``runs/grade_1200.rst``)

@@ -8,9 +8,11 @@ south and west edges. It contains the eight ``sfu_tile`` blocks and eight
 and registers are specified in the Vejle-SFU interface, function and
 floorplan in the Vejle-SFU specification.
 
-Figures below come from release 1.0: the layouts of the clean ``make
-signoff`` of 16:12 on 24 December (commit ``9da30b0``) and their sign-off runs
-(``runs/release_1.0.rst``, ``runs/top_signoff.rst``,
+Figures below come from release 1.2: the layouts of the clean ``make
+signoff`` of 10:49 on 25 December (commit ``04847f0``), which rebuilt the tile
+and release 1.1's top and laid the ECO into that top, and their sign-off runs
+(``runs/release_1.2.rst``). Where that run recorded no figure, the text names
+the earlier run that made it (``runs/top_signoff.rst``,
 ``runs/tile_signoff.rst``).
 
 Hand-off files
@@ -21,9 +23,10 @@ Hand-off files
 signoff``. ``build/handoff/manifest.txt`` lists each file with its size and
 SHA-256, the databases with their times, and the commit of the checkout.
 Every SDC is read back in OpenSTA onto the netlist and both SPEF files before
-the manifest is written (``make check-handoff``). On the release databases,
-run from the clean checkout after its ``make signoff``, the whole target took
-4 minutes 49 seconds beside other runs, and every read-back passed.
+the manifest is written (``make check-handoff``). On the build of release
+1.2's run, once the ECO's final constraints file was copied for it
+(``267abec``), the whole target took 7 minutes 41 seconds, its manifest
+listed 21 files, and every read-back passed (``runs/release_1.2.rst``).
 
 ============================== ============================================================
 file                           contents
@@ -135,32 +138,43 @@ Clocks
 ================ ====== ======== ============= ==================================================
 port             layer  period   pin           sinks
 ================ ====== ======== ============= ==================================================
-``clk``          M6     938 ps   west, y 47.50 8,108 registers in the band, eight tile clock pins,
-                                               eight SRAM clock pins
+``clk``          M6     938 ps   west, y 47.50 8,108 registers in the band (release 1.0's count),
+                                               eight tile clock pins, eight SRAM clock gates
 ``reg_clk``      M6     5 ns     west, y 49.55 the register port and register file
 ================ ====== ======== ============= ==================================================
 
 ``clk`` runs unloaded from its pin to the centre of the band and through a
 balanced tree to one tap per slot. The SM's tree should deliver ``clk`` to
 the pin earlier, by the insertion delay below, than to its own registers that
-exchange data with the block. Arrivals from the ``clk`` pin, routed top of
-the release run (``make signoff`` of 16:12, commit ``9da30b0``;
-``6_clock_top.rpt``, written by ``make finish-top``, extracted parasitics):
+exchange data with the block. Arrivals from the ``clk`` pin on the routed top
+(``6_clock_top.rpt``, written by ``make finish-top``, extracted parasitics)
+are given with the run that measured them. Release 1.1 is the clean ``make
+signoff`` of 04:15 on 25 December (commit ``d25f4d3``). Release 1.2's run
+rebuilt that top with the same final DEF, and the ECO keeps its clock tree,
+which the ECO's ``frozen`` check holds. Release 1.0 is the clean ``make
+signoff`` of 16:12 on 24 December (commit ``9da30b0``), the last run that
+recorded the tile and SRAM clock pins.
 
-=================================== ============== ==============
-sink                                SS             FF
-=================================== ============== ==============
-top registers, mean                 490.5 ps       293.4 ps
-top registers, spread               55.6 ps        34.7 ps
-IN and OUT registers from the mean  -21.1/+27.3 ps -9.7/+17.5 ps
-tile clock pins                     263.3-266.0 ps 163.8-165.8 ps
-SRAM clock pins                     415.3-454.8 ps 248.4-269.5 ps
-=================================== ============== ==============
+=================================== ============== ============== ===========
+sink                                SS             FF             run
+=================================== ============== ============== ===========
+top registers, mean                 495.7 ps       295.8 ps       release 1.1
+top registers, spread               54.1 ps        27.5 ps        release 1.1
+IN and OUT registers from the mean  -27.9/+25.1 ps -10.3/+11.9 ps release 1.1
+tile clock pins                     263.3-266.0 ps 163.8-165.8 ps release 1.0
+SRAM clock pins                     415.3-454.8 ps 248.4-269.5 ps release 1.0
+=================================== ============== ============== ===========
 
-The tree is balanced against the tiles' own insertion delay, so the tile
-clock pins are reached about 225 ps (SS) and 128 ps (FF) ahead of the top's
-registers. ``reg_clk`` reaches its registers 61.8 to 124.6 ps after its pin,
-early to late over the corners (same report).
+Since release 1.1 each SRAM's clock passes a clock gate that hangs on its
+slot's tap, so the SRAM row is that of release 1.0's tree. In release 1.1's
+run the SRAM clocks led their feeders by 36.3 to 51.5 ps at FF. Release 1.2's
+sign-off measured 26.6 ps of port-register skew at SS, against a limit of 46.9
+ps.
+
+The tree is balanced against the tiles' own insertion delay. In release 1.0's
+tree the tile clock pins were reached about 225 ps (SS) and 128 ps (FF) ahead
+of the top's registers, and ``reg_clk`` reached its registers 61.8 to
+124.6 ps after its pin, early to late over the corners (same report).
 
 Port timing
 -----------
@@ -239,20 +253,21 @@ M6     east-west       0.288 um 5.4 um     over the band
 M5     north-south     0.12 um  2.7 um     over the band, down to the M1 and M2 rails
 ====== =============== ======== ========== =========================================
 
-Pitches are those of one rail. The static IR drop of the top is signed off
-at 1.8% a rail, with the tile's 0.7% on top of it, against 2.5% a rail in
-all. It is taken from feed points that stand for the SM grid's bumps: one a
-rail every 50 um along the M9 straps, in rows 50 um apart, the two rails
-offset by 25 um (40 VDD and 36 VSS points, ``signoff/sfu_top.sources.toml``).
-In the release 1.1 run (``runs/release_1.1.rst``) the block drew 111.5 mW at
-TT over the sustained stream of the workload run, about 159 mA at the 0.7 V
-supply, of which the eight tiles (5.53 mW each, from the tile's own run) and
-the eight SRAMs (the requirements' 4 mW each, with the kit model's clock
-energy on top, 2.7 mW each as gated) take 97.7 mW. The static drop read
-0.56% on VDD and 0.89% on VSS, and 0.26% and 0.29% inside a tile. Release
-1.0 drew 129.2 mW. A sparser bump grid than the one assumed needs the drop analysed again.
-These figures, like every power figure of the block, are estimates (see
-below).
+Pitches are those of one rail. The static IR drop of the top is signed off at
+1.8% a rail, with the tile's 0.7% on top of it, against 2.5% a rail in all. It
+is taken from feed points that stand for the SM grid's bumps: one a rail every
+50 um along the M9 straps, in rows 50 um apart, the two rails offset by 25 um
+(40 VDD and 36 VSS points, ``signoff/sfu_top.sources.toml``). In release 1.2's
+run (``runs/release_1.2.rst``) the ECO's top drew 111.49 mW at TT over the
+sustained stream of the patched workload run, about 159 mA at the 0.7 V
+supply. The static drop read 0.56% on VDD and 0.88% on VSS, and 0.26% and
+0.29% inside a tile. That run gives no split by part. In release 1.1's run
+(``runs/release_1.1.rst``) the block drew 111.5 mW, of which the eight tiles
+(5.53 mW each, from the tile's own run) and the eight SRAMs (the requirements'
+4 mW each, with the kit model's clock energy on top, 2.7 mW each as gated)
+took 97.7 mW. Release 1.0 drew 129.2 mW. A sparser bump grid than the one
+assumed needs the drop analysed again. These figures, like every power figure
+of the block, are estimates (see below).
 
 Resets and start-up
 -------------------
@@ -291,6 +306,7 @@ following figures rest on it and are estimates:
 * the SRAM's 218 ps read access, which the tile's ``coef_data`` budget of
   350 ps is built on, and every path into and out of the SRAMs at SS and FF,
 * the SRAM's 50 ps input hold at FF, which the SRAM clocks' lead of 36.3 to
-  51.5 ps over their feeders and the hold repair on their inputs cover,
+  51.5 ps over their feeders (release 1.1's run) and the hold repair on their
+  inputs cover,
 * the SRAM paths inside the top's three Liberty views,
 * the top's power, the stream current above and the IR drop.

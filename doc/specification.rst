@@ -7,7 +7,9 @@ port, evaluates it in eight identical tiles (``sfu_tile``) and returns the
 whole warp exactly L = 14 core cycles later. Transcendental warps use 32 FP32
 lanes. Interpolation warps carry eight 2x2 quads, and each tile evaluates the
 plane equation for the four pixels of its quad in one cycle. The design is
-built on ASAP7 for a core clock of 938 ps (1,066 MHz) at the SS corner.
+built on ASAP7 for a core clock of 938 ps (1,066 MHz) at the SS corner. A
+second grade of the same block runs at 833 ps (1,200 MHz) and is given in
+Speed grade 1,200 MHz.
 
 The ports, registers and ordering rules are given in ``interface.rst``. This
 document gives the function, the arithmetic that the C reference model
@@ -510,6 +512,147 @@ M9    2.0 um   6.0 um      the bumps
 ===== ======== =========== ==========================================
 
 Pitches are for each rail, and VDD and VSS straps alternate.
+
+Speed grade 1,200 MHz
+---------------------
+
+A second grade of the block serves laptops with LPDDR5X-9600 memory. In them
+the shader clock is the memory's command clock, 9,600 MT/s divided by eight,
+so ``clk`` runs at 1,200 MHz and its period is 833 ps. The SM sees the same
+block as in release 1.2. The function is release 1.2's, in which the sine of
+-0 returns -0, and the latency is 14 cycles. The outline (tile 54 by 96.39 um,
+top 480 by 192 um), the pins and their order, the clocks, the resets, the
+modes (``func``, ``shift``), the 17 scan chains and the port delays in ps are
+those of the base grade. Setup is timed at SS (0.63 V, 100 C) and hold at FF,
+with 5% OCV, 28 ps of setup uncertainty and 8 ps of hold uncertainty, as in
+the base grade.
+
+================= ==========================================================
+level             contents
+================= ==========================================================
+``sfu_tile_1200`` module ``sfu_tile`` from the unchanged RTL, laid out at
+                  833 ps in the base grade's outline and pin placement
+``sfu_top_1200``  module ``sfu_top`` from the RTL with release 1.2's patch
+                  (``eco/sine_negative_zero.patch``) applied, its eight
+                  tiles being ``sfu_tile_1200``
+================= ==========================================================
+
+============================ ========== =========
+figure                       base grade 1,200 MHz
+============================ ========== =========
+``clk``, functional mode     938 ps     833 ps
+``reg_clk``, functional mode 5 ns       5 ns
+both clocks, shift mode      10 ns      10 ns
+operand input delay          375 ps     375 ps
+result output delay          420 ps     420 ps
+register port, each way      2.5 ns     2.5 ns
+stream power goal, top       116.3 mW   126.9 mW
+stream power goal, tile      6.46 mW    6.91 mW
+============================ ========== =========
+
+The top's goal is release 1.1's goal of 116.3 mW with all but the SRAMs' 32 mW
+scaled by 1,200/1,066. The tile's goal is set so that the parts add up to the
+top's. Eight tiles at 6.91 mW (55.3 mW), the SRAMs' Liberty power and the
+top's own cells of release 1.1's run (21.4 and 13.8 mW, ``runs/power.rst`` and
+``runs/top_signoff.rst``) scaled the same way (24.1 and 15.5 mW), and the
+SRAMs' 32 mW come to 126.9 mW.
+
+The IR-drop shares (0.7% in the tile, 1.8% at the top), the routing layers,
+the SLVT limit, the stage balance (90 ps), the limit of 32 loads on a control
+register, the tile's utilization (58%) and the channels between tiles (at
+most 12 um) are those of the base grade. The testbench runs with
+``+period_ns=0.833`` at both of the grade's levels, so that the stream power
+is taken at 1,200 MHz. Its default is 0.938 ns.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The base grade's figure is given in parentheses.
+
+============= ===============================================================
+item          budget
+============= ===============================================================
+input path    833 - 375 - 28 = 430 ps from an operand pin to its IN register
+              (535 ps). The operand inputs' hold buffers, about 60 ps each at
+              FF whatever the period, take roughly 100 ps of it at SS.
+output path   833 - 420 - 28 = 385 ps from the OUT register to the pin
+              (490 ps).
+reset gate    The path from ``rst_n`` to ``op_ready`` and ``res_valid`` is
+              bounded by one period less the output delay, 833 - 420 =
+              413 ps (518 ps). It measured 463 ps in release 1.0's run and
+              396 ps in release 1.1's (``runs/top_signoff.rst``), so the
+              synchronizer, the gates and their route across the band are
+              placed for the bound.
+SRAM address  The feeder's argument decode (about 20 logic levels) to the
+              SRAM's address pins was the top's worst placed path at 938 ps,
+              -10.7 ps on ideal clocks (top placement of 22:47 on 23
+              December, ``runs/top_placement.rst``), so it starts about
+              115 ps short at 833 ps. The SRAM clock's lead over the feeder
+              is taken from this path and given to the read path. The lead is
+              kept at the least value that the SRAM's 50 ps input hold at FF
+              needs, and SLVT and sizing go to the decode first.
+SRAM read     218 ps of access with the 10% derate, the wire to the tile's
+              ``coef_`` pins and the tile's input register, in 833 ps plus
+              the lead.
+tile stage    833 - 28 ps, less the scan flop's clock-to-output and setup,
+              with 5% OCV, leaves about 650 ps of logic at SS (740 ps).
+              Stages T2 to T8 of release 1.2's tile, which is release 1.1's,
+              need 859 to 907 ps at SS (release 1.1's run,
+              ``runs/tile_signoff.rst``), so each must gain 26 to 74 ps, 3%
+              to 8% of its path's delay, from SLVT and sizing.
+hold          SLVT and upsizing make paths faster at FF, so hold repair
+              grows. The base grade's top was released with 5,090 hold
+              buffers against an aim of 3,000 (release 1.1's layout, which
+              release 1.2's ECO keeps). The grade reports its count by class
+              at the clock tree and after global routing against the same
+              aim.
+============= ===============================================================
+
+Tile partition budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's constraints (``constraints/sfu_tile.sdc``) budget the outside part
+of each tile port path as a fixed delay of the band, the SRAM or the top's
+reset buffering. These delays stay the same in ps, so the tile's own share
+shrinks by 105 ps. The share is the period less the outside delay and the
+28 ps of setup uncertainty.
+
+========================================= ======= ============== ============== =========================
+port                                      outside tile at 938 ps tile at 833 ps tile's part of the path
+========================================= ======= ============== ============== =========================
+``in_valid``, ``in_interp``, ``in_data``  350 ps  560 ps         455 ps         from the port to T1
+``coef_data``                             350 ps  560 ps         455 ps         from the port to T1
+``out_data``                              400 ps  510 ps         405 ps         from the T8 clock edge to
+                                                                                the port
+``rst_n``                                 450 ps  460 ps         355 ps         the tile's reset fan-out
+                                                                                to its control flops
+========================================= ======= ============== ============== =========================
+
+The scan ports are timed in shift mode at 10 ns and keep their budgets.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells make up at most 25% of each level's cells, counted for each level
+apart. They enter only through the layout's setup repair, which swaps the
+threshold voltage of cells on paths that fail at SS. The grade's flow bars
+SLVT buffers from every repair, so no hold buffer and no repair buffer is
+SLVT. Flops and the clock tree stay LVT, the first threshold voltage named in
+the flow, as in the base grade. The tile's insertion delay and clock-to-output
+then track the base grade's views, and the top's tree balances against them.
+Synthesis of the grade maps to LVT and RVT at 833 ps and leaves SLVT to the
+layout, which sees the wires.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's settings come through its own configuration files
+(``flow/sfu_tile_1200/config.mk``, ``flow/sfu_top_1200/config.mk``,
+``signoff/sfu_tile_1200.toml`` and ``signoff/sfu_top_1200.toml``). The
+constraints of both grades read the period from ``SFU_CLK_PS``, which is 938
+unless set and which the grade sets to 833. Scripts common to both grades read
+variables that default to the base grade's behaviour, so the base grade's
+layouts stay as released.
 
 RTL freeze
 ----------

@@ -1,13 +1,33 @@
 Stream power
 ============
 
-Release 1.1 is to bring the stream power 10% below release 1.0's, to
-6.46 mW for the tile and 116.3 mW for the top. The breakdown below reads the
-power run of the clean ``make signoff`` of commit ``2193464`` (22:27 on
-24 December), whose power figures equal the release run's: tile 7.18 mW, top
-129.2 mW. That run takes the TT corner and the activity of the workload run
-from 35,130 to 37,799 ns (2,845 cycles of 0.938 ns), in which the bench sends
-320 interpolation, 360 transcendental and 300 mixed warps.
+Stream power is taken at TT over the sustained stream of the testbench's
+workload run. The goals, set for release 1.1 at 10% below release 1.0's
+figures, are 6.46 mW for the tile and 116.3 mW for the top with its tiles and
+SRAMs, and they hold for release 1.2.
+
+The figures of release 1.2 are those of its clean ``make signoff`` (10:49 on
+25 December, commit ``04847f0``, ``release_1.2.rst``), with the streams that
+the run recorded in ``signoff.csv``. The tile and release 1.1's top run
+release 1.1's bench, whose stream lasts from 35,130 to 37,799 ns (2,845
+cycles of 0.938 ns) and holds 320 interpolation, 360 transcendental and 300
+mixed warps. The ECO's top runs the patched bench, whose mixed segment holds
+313 warps, and its stream lasts from 35,130 to 37,834 ns.
+
+=============== ============ ================== ===========
+level           stream power stream, ns         mixed warps
+=============== ============ ================== ===========
+``sfu_tile``    5.53 mW      35,130 to 37,799   300
+``sfu_top``     111.52 mW    35,130 to 37,799   300
+``sfu_top_eco`` 111.49 mW    35,130 to 37,834   313
+=============== ============ ================== ===========
+
+No breakdown was made on release 1.2's run (see Release 1.2 below). The
+breakdown that follows reads the power run of release 1.0's design, the clean
+``make signoff`` of commit ``2193464`` (22:27 on 24 December), whose power
+figures equal release 1.0's release run: tile 7.18 mW, top 129.2 mW. That run
+takes the TT corner and the activity of the same stream, from 35,130 to
+37,799 ns, since release 1.1 keeps release 1.0's bench.
 
 Each instance of ``power/instances.tsv`` is classed by its name and Liberty
 cell. As in the report, each tile at the top counts with its own run's
@@ -35,8 +55,8 @@ the cycles in which its ``ce_in`` is high, counted by its duty.
 The power of idle edges is the clock-pin part times the share of idle edges.
 Register groups merge lanes, slots and feeders (``[*]``, ``_*``).
 
-Tile
-----
+Tile, release 1.0
+-----------------
 
 =============================== ===== =======
 class                           mW    share %
@@ -111,8 +131,8 @@ register group                   flops clocked edges a cycle idle edges a cycle 
 ``u_poly.t4_quadratic_sum``      45    38.8                  24.2               62.4   0.030
 ================================ ===== ===================== ================== ====== ==================
 
-Tile by segment
----------------
+Tile by segment, release 1.0
+----------------------------
 
 =============================== ====== ============= ============== =====
 unit or class                   stream interpolation transcendental mixed
@@ -162,8 +182,8 @@ control           0.004  0.005         0.002          0.006
 scan outputs      0.001  0.001         0.001          0.001
 ================= ====== ============= ============== =====
 
-Top
----
+Top, release 1.0
+----------------
 
 ==================================================== ====== =======
 class                                                mW     share %
@@ -232,15 +252,15 @@ register group                                           flops clocked edges a c
 Power the function does not need
 --------------------------------
 
-Most clock edges at the registers change nothing. At the tile 68% of the
-flops' edges are idle, which costs 1.19 of the 1.73 mW of flop clock pins,
-besides the 0.98 mW clock tree that drives them. The input register and the
-T2 products are clocked at every valid cycle, since their gates open on
-``in_valid`` and ``t1_valid``, yet 85% of the edges of ``t1_data`` and 80% of
-those of the T2 carry registers leave them unchanged. At the top 61% of the
-edges are idle (1.71 of 2.80 mW), most of them at the collector's output
-registers and the feeders' input registers, and the register port's flops
-change on none of theirs.
+In release 1.0's run most clock edges at the registers change nothing. At the
+tile 68% of the flops' edges are idle, which costs 1.19 of the 1.73 mW of flop
+clock pins, besides the 0.98 mW clock tree that drives them. The input
+register and the T2 products are clocked at every valid cycle, since their
+gates open on ``in_valid`` and ``t1_valid``, yet 85% of the edges of
+``t1_data`` and 80% of those of the T2 carry registers leave them unchanged.
+At the top 61% of the edges are idle (1.71 of 2.80 mW), most of them at the
+collector's output registers and the feeders' input registers, and the
+register port's flops change on none of theirs.
 
 Logic of one operation class toggles while the other runs. In the
 transcendental segment the four lanes still take 1.16 mW, 1.02 mW of it in
@@ -490,3 +510,14 @@ register group                                           flops clocked edges a c
 
 These tables were written by ``python3 scripts/power/breakdown.py
 --signoff-dir BUILD/signoff --level both`` on that run's build.
+
+Release 1.2
+-----------
+
+The generator was not run on release 1.2's run, so the tables of release 1.1
+above are the latest breakdown. In release 1.2's run the tile and release
+1.1's top gave release 1.1's figures, 5.53 mW and 111.52 mW, on release 1.1's
+bench. The ECO's top took 111.49 mW on the patched bench, 0.03 mW below
+release 1.1's top, with 24 added cells and 13 more mixed warps in a stream
+35 ns longer. Its power was not split by class or unit, and the segment runs
+were not repeated.
