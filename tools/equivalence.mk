@@ -1,6 +1,6 @@
-EQUIVALENCE_DIR = build/equivalence
-PLACED_DEF ?= build/flow_tile/placed.def
-PLACED_STAGES ?= build/synth/sfu_tile/stages
+EQUIVALENCE_DIR ?= build/equivalence
+PLACED_DEF ?= $(TILE_WORK)/placed.def
+PLACED_STAGES ?= $(SYNTH_DIR)/sfu_tile/stages
 PLACED_BUDGET_S ?= 300
 TOP_CLONED_BUDGET_S ?= 1200
 

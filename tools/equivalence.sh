@@ -48,6 +48,7 @@ layout_netlist() {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 $(for lef in ${MACRO_LEFS:-}; do echo "read_lef $(realpath "$lef")"; done)
 read_def $(realpath "$1")
 write_verilog $work/layout/$2.v
@@ -168,8 +169,9 @@ if [ "$scan" = scan ]; then
   remove="--remove-port scan_out"
 fi
 
+# EQUIVALENCE_VT names the threshold voltages of the netlist's cells
 libs=""
-for vt in LVT RVT; do
+for vt in ${EQUIVALENCE_VT:-LVT RVT}; do
   libs="$libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
   for group in AO OA SIMPLE; do
     libs="$libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz"

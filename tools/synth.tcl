@@ -8,9 +8,15 @@ if {$package eq ""} {
 file mkdir $out_dir
 
 # libraries
+# SYNTH_VT names the threshold voltages that synthesis may map to: LVT and
+# RVT unless set (the base grade).
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT} {
+set vts {LVT RVT}
+if {[info exists ::env(SYNTH_VT)]} {
+  set vts $::env(SYNTH_VT)
+}
+foreach vt $vts {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {AO OA SIMPLE} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
@@ -21,12 +27,16 @@ if {$design eq "sfu_top"} {
   read_liberty $lib_dir/fakeram_256x128.lib
 }
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-read_lef -library $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt $vts {
+  read_lef -library $platform/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
+}
 
 # The flow swaps every flop for its SDFH twin after the floorplan, so
 # synthesis keeps to flops that have one and takes them from LVT alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* *DFF*_ASAP7_75t_R}
+if {"SLVT" in $vts} {
+  set_dont_use {*DFF*_ASAP7_75t_SL}
+}
 set_thread_count 4
 
 # sources
