@@ -62,14 +62,15 @@ TOP_CLONED_DEF = $(TOP_RESULTS)/3_place.def
 # placement, which changes no net, so the resized placement holds the
 # netlist that they start from. The layouts are tested in the recipe rather
 # than made prerequisites, since flow/sfu_top/top.mk, which sets
-# TOP_RESULTS, is read after this file.
+# TOP_RESULTS, is read after this file. The proof runs where the top was
+# synthesized, whose RTL is the reference.
 equivalence-top-cloned:
 	test -f $(TOP_UNCLONED_DEF)
 	test -f $(TOP_CLONED_DEF)
-	MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top $(TOP_UNCLONED_DEF) \
-	  $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_uncloned scan
-	GOLDEN=$(TOP_UNCLONED_DEF) MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top \
-	  $(TOP_CLONED_DEF) $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned scan
+	cd $(SYNTH_TOP_SOURCE) && MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) $(EQUIVALENCE) sfu_top \
+	  $(TOP_UNCLONED_DEF) $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_uncloned scan
+	cd $(SYNTH_TOP_SOURCE) && GOLDEN=$(TOP_UNCLONED_DEF) MACRO_LEFS="$(TOP_CLONED_MACROS)" BUDGET_S=$(TOP_CLONED_BUDGET_S) \
+	  $(EQUIVALENCE) sfu_top $(TOP_CLONED_DEF) $(SYNTH_DIR)/sfu_top/stages $(EQUIVALENCE_DIR)/top_cloned scan
 
 # The first copy's D and SE pins change nets in a copy of the placed top, so
 # it loads its scan input or a 0. Only the second link reads the copies, and
