@@ -1,5 +1,12 @@
 SHELL := /bin/bash
 
+GRADE ?=
+ifeq ($(GRADE),1200)
+include flow/grade_1200.mk
+else ifneq ($(GRADE),)
+$(error GRADE is 1200 or empty, not $(GRADE))
+endif
+
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/sim_checks.mk
@@ -10,9 +17,9 @@ include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 4
 
-PHONY_CHECKS = check-reset-fanout
+PHONY_CHECKS = check-reset-fanout check-base-layouts
 PHONY_CHECKS += feed-points
-.PHONY: $(PHONY_CHECKS) signoff signoff-top signoff-top-eco all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
+.PHONY: $(PHONY_CHECKS) test-grade signoff signoff-top signoff-top-eco all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
 
 all: cases synth-tile synth-top place-tile
 
@@ -42,8 +49,10 @@ mutants:
 	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/sfu_top.mutants
 
 # constraints of the synthesized top
-early-top: synth-top
-	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/sfu_top/sfu_top.v --out build/signoff/sfu_top.early
+TOP_LEVEL ?= sfu_top
+
+early-top: synth-top $(GRADE_TOP_DESIGN)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/sfu_top/sfu_top.v --out build/signoff/$(TOP_LEVEL).early
 
 # the asynchronously asserted reset reaches only the pin gates
 check-reset-fanout: synth-top
@@ -62,54 +71,88 @@ feed-points: $(TOP_RESULTS)/6_final.def $(STAMP_DIR)/feed-points.sha
 	  python3 scripts/power/feed_points.py $(TOP_RESULTS)/6_final.def; } > signoff/sfu_top.sources.toml.new
 	mv signoff/sfu_top.sources.toml.new signoff/sfu_top.sources.toml
 
-# every level from a clean checkout to GDS, the sign-off command at each
-# level, then the project's own checks on the final layouts
-# The tile's sign-off runs beside the top's layout, and the own checks beside
-# the top's sign-off, which reads the tile's run. A failed step does not stop
+# every level of both grades from a clean checkout to GDS, the sign-off
+# command at each level, then the project's own checks on the final layouts
+# The tiles' sign-off runs beside the tops' layouts, and the own checks beside
+# the tops' sign-off, which reads the tiles' runs. A failed step does not stop
 # the others, and the target fails at the end.
-SIGNOFF_LEVEL_JOBS ?= 8
+SIGNOFF_LEVEL_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG = build/signoff_steps
 
-signoff-tile: $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/sfu_tile.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_tile
+signoff-tile: $(TILE_RESULTS)/6_final.gds $(GRADE_TILE_DESIGN)
+	signoff run signoff/$(TILE_LEVEL).toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TILE_LEVEL)
 
-# The top and its ECO are signed off side by side, beside the own checks, so
-# each run takes fewer threads.
-SIGNOFF_TOP_JOBS ?= 6
+# The top, its ECO and the grade's top are signed off side by side, beside
+# the own checks, so each run takes fewer threads.
+SIGNOFF_TOP_JOBS ?= 5
 
-signoff-top: finish-top
-	signoff run signoff/sfu_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top
+signoff-top: finish-top $(GRADE_TOP_DESIGN)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_LEVEL)
 
 signoff-top-eco: eco-top
 	signoff run signoff/sfu_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top_eco
 
-OWN_STEPS = scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
+OWN_STEPS = check-base-layouts scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
 	check-floorplan-tile check-floorplan-top own-checks own-checks-fault equivalence-top-cloned equivalence-top-cloned-fault \
 	eco-own-checks eco-scan-shift eco-reset-xcheck eco-check-floorplan
+GRADE_OWN_STEPS = scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
+	check-floorplan-tile check-floorplan-top own-checks equivalence-top-cloned
 
-# $(call SIGNOFF_STEP,STEP) runs one step, logs it, and notes a failure
-SIGNOFF_STEP = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOG)/$(1).log 2>&1 \
-	  && echo "$(1): passed" || { echo "$(1): FAILED (see $(SIGNOFF_LOG)/$(1).log)"; touch $(SIGNOFF_LOG)/$(1).failed; }; }
+# $(call SIGNOFF_STEP,STEP[,GRADE]) runs one step, logs it, and notes a failure
+SIGNOFF_STEP = { $(MAKE) --no-print-directory $(if $(2),GRADE=$(2)) $(1) > $(SIGNOFF_LOG)/$(1)$(if $(2),-$(2)).log 2>&1 \
+	  && echo "$(1)$(if $(2),-$(2)): passed" \
+	  || { echo "$(1)$(if $(2),-$(2)): FAILED (see $(SIGNOFF_LOG)/$(1)$(if $(2),-$(2)).log)"; \
+	       touch $(SIGNOFF_LOG)/$(1)$(if $(2),-$(2)).failed; }; }
+
+# $(call SIGNOFF_LAYOUT,NAME,TARGETS[,GRADE]) builds layouts and notes a failure
+SIGNOFF_LAYOUT = { $(MAKE) --no-print-directory $(if $(3),GRADE=$(3)) $(2) > $(SIGNOFF_LOG)/layout-$(1).log 2>&1 \
+	  || touch $(SIGNOFF_LOG)/layout-$(1).failed; }
+SIGNOFF_LAYOUT_FAILED = test ! -e $(SIGNOFF_LOG)/layout-$(1).failed || { tail -20 $(SIGNOFF_LOG)/layout-$(1).log; exit 1; }
 
 signoff:
 	rm -rf $(SIGNOFF_LOG)
 	mkdir -p $(SIGNOFF_LOG)
-	$(MAKE) final-tile views-tile
-	$(call SIGNOFF_STEP,signoff-tile) & \
-	{ $(MAKE) finish-top views-top > $(SIGNOFF_LOG)/layout-top.log 2>&1 || touch $(SIGNOFF_LOG)/layout-top.failed; }; \
+	$(call SIGNOFF_LAYOUT,tile,final-tile views-tile) & \
+	$(call SIGNOFF_LAYOUT,tile-1200,final-tile views-tile,1200) & \
 	wait
-	@test ! -e $(SIGNOFF_LOG)/layout-top.failed || { tail -20 $(SIGNOFF_LOG)/layout-top.log; exit 1; }
-	$(MAKE) eco-top views-top-eco > $(SIGNOFF_LOG)/layout-eco.log 2>&1 || touch $(SIGNOFF_LOG)/layout-eco.failed
+	@$(call SIGNOFF_LAYOUT_FAILED,tile)
+	@$(call SIGNOFF_LAYOUT_FAILED,tile-1200)
+	$(call SIGNOFF_STEP,signoff-tile) & \
+	$(call SIGNOFF_STEP,signoff-tile,1200) & \
+	$(call SIGNOFF_LAYOUT,top,finish-top views-top) & \
+	$(call SIGNOFF_LAYOUT,top-1200,finish-top views-top,1200) & \
+	wait
+	@$(call SIGNOFF_LAYOUT_FAILED,top)
+	@$(call SIGNOFF_LAYOUT_FAILED,top-1200)
+	$(call SIGNOFF_LAYOUT,eco,eco-top views-top-eco)
 	$(call SIGNOFF_STEP,signoff-top) & \
 	{ test -e $(SIGNOFF_LOG)/layout-eco.failed || $(call SIGNOFF_STEP,signoff-top-eco); } & \
-	for step in $(OWN_STEPS); do $(call SIGNOFF_STEP,$$step); done; \
+	$(call SIGNOFF_STEP,signoff-top,1200) & \
+	{ for step in $(OWN_STEPS); do $(call SIGNOFF_STEP,$$step); done; \
+	  for step in $(GRADE_OWN_STEPS); do $(call SIGNOFF_STEP,$$step,1200); done; } & \
 	wait
 	@failed=$$(cd $(SIGNOFF_LOG) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
-	tail -n 1 $(SIGNOFF_LOG)/signoff-tile.log $(SIGNOFF_LOG)/signoff-top.log $(SIGNOFF_LOG)/signoff-top-eco.log; \
+	tail -n 1 $(SIGNOFF_LOG)/signoff-tile.log $(SIGNOFF_LOG)/signoff-top.log $(SIGNOFF_LOG)/signoff-top-eco.log \
+	  $(SIGNOFF_LOG)/signoff-tile-1200.log $(SIGNOFF_LOG)/signoff-top-1200.log; \
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed: $$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
+# The base grade's final layouts have to equal those of release 1.2.
+RELEASE_LAYOUTS = runs/release_1.2_layouts.sha256
+
+check-base-layouts:
+	mkdir -p build
+	grep -v '^#' $(RELEASE_LAYOUTS) > build/base_layouts.expected
+	sh scripts/records/def_digest.sh $$(awk '!/^#/ { print $$2 }' $(RELEASE_LAYOUTS)) > build/base_layouts.found
+	diff build/base_layouts.expected build/base_layouts.found
+	@echo "the base grade's layouts equal release 1.2's"
+
 # what CI runs on every landing
 test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault \
-	equivalence-tile-copies equivalence-tile-copies-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault
+	equivalence-tile-copies equivalence-tile-copies-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault \
+	test-grade
+
+# the 1,200 MHz grade's synthesis, placed tile and constraints
+test-grade:
+	$(MAKE) --no-print-directory GRADE=1200 check-floorplan-tile early-tile early-top

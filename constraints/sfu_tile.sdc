@@ -9,7 +9,14 @@ if {$sdc_mode ni {func shift}} {
 }
 
 # core clock
-set clock_period [expr {$sdc_mode eq "shift" ? 10000 : 938}]
+# The functional period is 938 ps in the base grade (1,066 MHz). The 1,200 MHz
+# grade sets SFU_CLK_PS to 833; the port budgets below are fixed delays of the
+# band and the SRAM, and stay the same in both grades.
+set functional_period 938
+if {[info exists ::env(SFU_CLK_PS)]} {
+  set functional_period $::env(SFU_CLK_PS)
+}
+set clock_period [expr {$sdc_mode eq "shift" ? 10000 : $functional_period}]
 create_clock -name clk -period $clock_period [get_ports clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]

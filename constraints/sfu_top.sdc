@@ -9,11 +9,18 @@ if {$sdc_mode ni {func shift}} {
 }
 
 # clocks
+# The functional period of clk is 938 ps in the base grade (1,066 MHz). The
+# 1,200 MHz grade sets SFU_CLK_PS to 833. Port delays stay the same in ps in
+# both grades, and the bounds below that span one clk period follow it.
+set clk_period 938
+if {[info exists ::env(SFU_CLK_PS)]} {
+  set clk_period $::env(SFU_CLK_PS)
+}
 if {$sdc_mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 } else {
-  create_clock -name clk -period 938 [get_ports clk]
+  create_clock -name clk -period $clk_period [get_ports clk]
   create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -80,7 +87,7 @@ if {$sdc_mode eq "shift"} {
   set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 10000
   set_false_path -hold -from [get_ports reg_rst_n]
 } else {
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] 938
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
   set_false_path -hold -from [get_ports reg_rst_n]
@@ -91,7 +98,7 @@ if {$sdc_mode eq "shift"} {
   # through the clear arcs of the synchronizers' flops, which the timer
   # searches only when this variable is set.
   set ::sta_preset_clear_arcs_enabled 1
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {op_ready res_valid}] 938
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {op_ready res_valid}] $clk_period
   set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] 5000
 }
 
@@ -129,7 +136,7 @@ if {$sdc_mode eq "func"} {
 # word is held stable while the request is high and the read-back word while
 # the acknowledge is high, so every crossing path is bounded to one clk period
 # and needs no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 938
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 938
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $clk_period
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,8 +1,10 @@
 include tools/tools.mk
 include flow/stamps.mk
 
-SYNTH_DIR = build/synth
-TILE_WORK = build/flow_tile
+SYNTH_DIR ?= build/synth
+TILE_WORK ?= build/flow_tile
+TILE_CONFIG ?= flow/sfu_tile/config.mk
+TILE_LEVEL ?= sfu_tile
 TILE_RESULTS = $(abspath $(TILE_WORK))/results/asap7/sfu_tile/base
 RTL = $(wildcard rtl/*.sv)
 # the tile's own files, as the first list of its design file names them
@@ -10,10 +12,10 @@ TILE_RTL = $(shell awk '/"files"/ {on = 1} on && /]/ {exit} on' designs/sfu_tile
 
 # The platform's list, and DFFHQx4 and DFFLQx4, which have no scan twins.
 # It goes on the command line because the platform sets it.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_DONT_USE = $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* $(GRADE_DONT_USE))
 
 FLOW_TILE = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/sfu_tile/config.mk) \
+	DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
 	WORK_HOME=$(abspath $(TILE_WORK)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/sfu_tile/sfu_tile.v) \
@@ -27,15 +29,20 @@ synth-tile: $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 synth-top: $(SYNTH_DIR)/sfu_top/sfu_top.v
 
 $(STAMP_DIR)/synth-tile.sha: STAMP_FILES = $(TILE_RTL) designs/sfu_tile.json constraints/sfu_tile.sdc tools/synth.tcl
-$(STAMP_DIR)/synth-top.sha: STAMP_FILES = $(RTL) design.json constraints/sfu_top.sdc tools/synth.tcl
+$(STAMP_DIR)/synth-top.sha: STAMP_FILES = $(RTL) design.json constraints/sfu_top.sdc tools/synth.tcl $(SYNTH_TOP_INPUTS)
 
 $(SYNTH_DIR)/sfu_tile/sfu_tile.v: $(STAMP_DIR)/synth-tile.sha
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,sfu_tile,$(SYNTH_DIR)/sfu_tile) > $(SYNTH_DIR)/sfu_tile.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_tile.log; exit 1)
 
-$(SYNTH_DIR)/sfu_top/sfu_top.v: $(STAMP_DIR)/synth-top.sha
+# The top is synthesized in SYNTH_TOP_SOURCE, the checkout unless set, and
+# SYNTH_DIR is then an absolute path.
+SYNTH_TOP_SOURCE ?= .
+
+$(SYNTH_DIR)/sfu_top/sfu_top.v: $(STAMP_DIR)/synth-top.sha $(GRADE_SOURCE)
 	mkdir -p $(SYNTH_DIR)
-	$(call SYNTHESIZE,sfu_top,$(SYNTH_DIR)/sfu_top) > $(SYNTH_DIR)/sfu_top.log 2>&1 || (tail -20 $(SYNTH_DIR)/sfu_top.log; exit 1)
+	cd $(SYNTH_TOP_SOURCE) && $(call SYNTHESIZE,sfu_top,$(SYNTH_DIR)/sfu_top) > $(SYNTH_DIR)/sfu_top.log 2>&1 || \
+	  (tail -20 $(SYNTH_DIR)/sfu_top.log; exit 1)
 
 # the trial at two interpolation lanes, from a copy of the package
 synth-tile-lanes: $(RTL) constraints/sfu_tile.sdc tools/synth.tcl
@@ -68,7 +75,7 @@ TILE_DEFS = for stage in $(TILE_RESULTS)/$(1)*.odb; do \
 	done
 
 $(STAMP_DIR)/tile-place.sha: STAMP_FILES = constraints/sfu_tile.sdc \
-	$(addprefix flow/sfu_tile/,config.mk floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
+	$(TILE_CONFIG) $(addprefix flow/sfu_tile/,config.mk floorplan.tcl pins.tcl pdn.tcl post_place.tcl) \
 	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl place_checks.tcl picture.tcl clone_registers.tcl)
 TILE_PLACE_INPUTS = $(SYNTH_DIR)/sfu_tile/sfu_tile.v $(STAMP_DIR)/tile-place.sha
 
@@ -78,7 +85,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_PLACE_INPUTS)
 # clock tree, with timing repaired at both corners
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 
-$(STAMP_DIR)/tile-cts.sha: STAMP_FILES = $(addprefix flow/sfu_tile/,config.mk pre_cts.tcl post_cts.tcl)
+$(STAMP_DIR)/tile-cts.sha: STAMP_FILES = $(TILE_CONFIG) $(addprefix flow/sfu_tile/,config.mk pre_cts.tcl post_cts.tcl)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile-cts.sha
 	$(FLOW_TILE) do-cts
@@ -133,8 +140,8 @@ check-floorplan-tile: $(TILE_WORK)/placed.def
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # constraints and taps of the placed tile
-early-tile: $(TILE_WORK)/placed.def
-	signoff run signoff/sfu_tile.toml --early $(TILE_WORK)/placed.def --out build/signoff/sfu_tile.early
+early-tile: $(TILE_WORK)/placed.def $(GRADE_TILE_DESIGN)
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_WORK)/placed.def --out build/signoff/$(TILE_LEVEL).early
 
 # a trial layout of the placed tile with a few register copies, for their proof
 TILE_COPIES = $(abspath $(TILE_WORK))/copies

@@ -1,22 +1,30 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
-HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs
-HANDOFF_TILE = $(HANDOFF_DIR)/sfu_tile
-HANDOFF_TOP = $(HANDOFF_DIR)/sfu_top
 HANDOFF_MODES = func shift
 
-# Since release 1.2 the top is handed off from its ECO's layout.
-HANDOFF_TOP_RESULTS = $(ECO_RESULTS)
-HANDOFF_TOP_VIEW_DIR = $(ECO_VIEW_DIR)
-HANDOFF_TOP_FLOW = $(FLOW_ECO)
+# Each level has a folder of its own, named by its level. Since release 1.2
+# the base grade's top is handed off from its ECO's layout, and the 1,200 MHz
+# grade's from its own.
+HANDOFF_TILE_LEVEL ?= sfu_tile
+HANDOFF_TOP_LEVEL ?= sfu_top
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_TOP_VIEW_DIR ?= $(ECO_VIEW_DIR)
+HANDOFF_TOP_FLOW ?= $(FLOW_ECO)
+HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs/$(HANDOFF_TOP_LEVEL)
+HANDOFF_TILE = $(HANDOFF_DIR)/$(HANDOFF_TILE_LEVEL)
+HANDOFF_TOP = $(HANDOFF_DIR)/$(HANDOFF_TOP_LEVEL)
 
-# $(call HANDOFF_FILES,DESIGN) lists what each level hands off
+# $(call HANDOFF_FILES,DESIGN,FOLDER) lists what each level hands off
 HANDOFF_VIEWS = $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(call HANDOFF_VIEWS,$(1)) $(1).v $(1)_slow.spef $(1)_fast.spef \
+HANDOFF_FILES = $(addprefix $(2)/,$(1).gds $(call HANDOFF_VIEWS,$(1)) $(1).v $(1)_slow.spef $(1)_fast.spef \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
-HANDOFF_TILE_FILES = $(call HANDOFF_FILES,sfu_tile)
-HANDOFF_TOP_FILES = $(call HANDOFF_FILES,sfu_top) $(HANDOFF_TOP)/sfu_top_pin_order.csv
+HANDOFF_TILE_FILES = $(call HANDOFF_FILES,sfu_tile,$(HANDOFF_TILE))
+HANDOFF_TOP_FILES = $(call HANDOFF_FILES,sfu_top,$(HANDOFF_TOP)) $(HANDOFF_TOP)/sfu_top_pin_order.csv
 HANDOFF_READ_BACK = $(foreach design,sfu_tile sfu_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/read_back_$(design)_$(mode).log))
+
+# the 1,200 MHz grade's databases, which its own make names
+GRADE_HANDOFF_DATABASES = sfu_tile_1200=$(abspath build/grade_1200/flow_tile/results/asap7/sfu_tile/base/6_final.odb) \
+	sfu_top_1200=$(abspath build/grade_1200/flow_top/results/asap7/sfu_top/base/6_final.odb)
 
 # The top's sessions take the tile's views from the hand-off, the same files
 # that the integrator gets.
@@ -31,12 +39,18 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_LOGS); \
 	$(1) run RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(HANDOFF_LOGS) $(3) > /dev/null \
 	  || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff check-handoff
+.PHONY: handoff handoff-files check-handoff
 
 $(STAMP_DIR)/handoff.sha: STAMP_FILES = $(wildcard $(HANDOFF_SCRIPTS)/*) constraints/sfu_tile.sdc $(TOP_SDC) \
 	$(FLOW_TOP_DIR)/parasitics.tcl $(FLOW_TOP_DIR)/final_report.tcl
 
-handoff: $(HANDOFF_DIR)/manifest.txt
+# both grades' files, then one manifest
+handoff:
+	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory GRADE=1200 handoff-files
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/manifest.txt
+
+handoff-files: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK)
 
 check-handoff: $(HANDOFF_READ_BACK)
 
@@ -110,8 +124,8 @@ $(HANDOFF_LOGS)/read_back_sfu_top_%.log: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FIL
 	grep "^read back" $@
 
 # file list with sizes and checksums, and the run that the files come from
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK) $(STAMP_DIR)/handoff.sha
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_READ_BACK) $(STAMP_DIR)/handoff.sha FORCE
 	sh $(HANDOFF_SCRIPTS)/manifest.sh $(HANDOFF_DIR) sfu_tile=$(TILE_RESULTS)/6_final.odb \
-	  sfu_top=$(HANDOFF_TOP_RESULTS)/6_final.odb > $@.part
+	  sfu_top=$(HANDOFF_TOP_RESULTS)/6_final.odb $(GRADE_HANDOFF_DATABASES) > $@.part
 	mv $@.part $@
 	cat $@

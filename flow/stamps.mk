@@ -1,4 +1,4 @@
-STAMP_DIR = build/stamps
+STAMP_DIR ?= build/stamps
 
 # content stamps
 # Each stamp holds the checksums of a stage's committed inputs and is

@@ -2,25 +2,30 @@ include tools/sim_checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SIM_CHECKS_DIR = build/sim_checks
+SIM_CHECKS_DIR ?= build/sim_checks
 
 # cell models
-# The kit models only its RVT cells. The LVT cells have the same functions, so
-# their models are a renamed copy made at run time.
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so their models are renamed copies made at run time.
 KIT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 LVT_CELLS = $(SIM_CHECKS_DIR)/cells/asap7sc7p5t_lvt.v
-CELL_MODELS = $(KIT_CELLS) $(LVT_CELLS)
+SLVT_CELLS = $(SIM_CHECKS_DIR)/cells/asap7sc7p5t_slvt.v
+CELL_MODELS = $(KIT_CELLS) $(LVT_CELLS) $(SLVT_CELLS)
 SRAM_MODEL = tests/models/fakeram_256x128.sv
 
-$(LVT_CELLS): $(KIT_CELLS)
+$(LVT_CELLS): $(KIT_CELLS) $(SLVT_CELLS)
 	mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELLS) > $@
+
+$(SLVT_CELLS): $(KIT_CELLS)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
 
 # layouts
 # Each check takes the latest stage that the flow has written, unless a DEF
 # or a Verilog netlist is named on the command line.
-SCAN_TILE_NETLIST ?= $(lastword $(sort $(wildcard build/flow_tile/results/asap7/sfu_tile/base/*.def)))
-SCAN_TOP_NETLIST ?= $(lastword $(sort $(wildcard build/flow_top/results/asap7/sfu_top/base/*.def)))
+SCAN_TILE_NETLIST ?= $(lastword $(sort $(wildcard $(TILE_WORK)/results/asap7/sfu_tile/base/*.def)))
+SCAN_TOP_NETLIST ?= $(lastword $(sort $(wildcard $(TOP_WORK)/results/asap7/sfu_top/base/*.def)))
 SCAN_TILE_LEF ?= $(or $(TILE_LEF),build/flow_top/tile_views/sfu_tile.lef)
 
 # the tile needs no macro views, the top needs the tile's
@@ -67,10 +72,10 @@ scan-shift-fault: $(LVT_CELLS) $(TILE_COPIES)/placed.def
 	done
 
 # four-state reset of the RTL and the synthesized netlist
-RESET_RTL = rtl/sfu_pkg.sv $(filter-out rtl/sfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_RTL ?= rtl/sfu_pkg.sv $(filter-out rtl/sfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RESET_RTL_MODELS = $(SRAM_MODEL) tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AO22x1_ASAP7_75t_R.sv \
 	tests/models/INVx1_ASAP7_75t_R.sv
-RESET_NETLISTS ?= build/synth/sfu_top/sfu_top.v build/synth/sfu_tile/sfu_tile.v
+RESET_NETLISTS ?= $(SYNTH_DIR)/sfu_top/sfu_top.v $(SYNTH_DIR)/sfu_tile/sfu_tile.v
 
 RESET_XCHECK = SIMULATE="$(SIMULATE)" CELL_MODELS="$(CELL_MODELS)" SRAM_MODEL=$(SRAM_MODEL) \
 	RTL_MODELS="$(RESET_RTL_MODELS)" bash scripts/reset_xcheck/run.sh

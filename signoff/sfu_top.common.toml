@@ -1,22 +1,6 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/sfu_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sfu_top.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.sv"]
-
-# the tile's views and layout from its own routed flow; its sign-off run is
-# build/signoff/sfu_tile
-[[macro]]
-name = "sfu_tile"
-lef = "build/flow_tile/views/sfu_tile.lef"
-gds = "build/flow_tile/results/asap7/sfu_tile/base/6_final.gds"
-lib = { slow = "build/flow_tile/views/sfu_tile_slow.lib", typical = "build/flow_tile/views/sfu_tile_typical.lib", fast = "build/flow_tile/views/sfu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

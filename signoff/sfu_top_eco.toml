@@ -12,6 +12,23 @@ synth = "$eco_dir/synth/sfu_top/sfu_top.v"
 def = "$eco_dir/flow/results/asap7/sfu_top/eco/6_final.def"
 gds = "$eco_dir/flow/results/asap7/sfu_top/eco/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/sfu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfu_top.sdc"]
+
+# the tile's views and layout from its own routed flow; its sign-off run is
+# build/signoff/sfu_tile
+[[macro]]
+name = "sfu_tile"
+lef = "build/flow_tile/views/sfu_tile.lef"
+gds = "build/flow_tile/results/asap7/sfu_tile/base/6_final.gds"
+lib = { slow = "build/flow_tile/views/sfu_tile_slow.lib", typical = "build/flow_tile/views/sfu_tile_typical.lib", fast = "build/flow_tile/views/sfu_tile_fast.lib" }
+
+
 # The ECO adds gates to the base's routed top and moves none of its cells.
 # Fill cells are taken out and placed again, which placement does not count.
 [frozen]

@@ -1,5 +1,5 @@
 ECO_PATCH = eco/sine_negative_zero.patch
-ECO_DIR = build/eco
+ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(abspath $(ECO_DIR)/synth)
 ECO_WORK = $(abspath $(ECO_DIR)/flow)

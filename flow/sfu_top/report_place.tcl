@@ -36,6 +36,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end -dig
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -scenes fast -format end -group_path_count 10 -digits 1 >> $report
 
+# path classes
+source $::env(FLOW_TOP_DIR)/report_classes.tcl
+report_path_classes $report
+
 # op_valid to the westmost IN clock gate
 # Every slot's IN register has its own gate, enabled by op_valid and that
 # slot's ready copy. The gate farthest from the east-end pin is the one to

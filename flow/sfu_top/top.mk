@@ -6,14 +6,14 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/sfu_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sfu_top/base
 
 # inputs
-export TOP_NETLIST ?= $(abspath build/synth/sfu_top/sfu_top.v)
+export TOP_NETLIST ?= $(abspath $(SYNTH_DIR)/sfu_top/sfu_top.v)
 export TOP_SDC ?= $(abspath constraints/sfu_top.sdc)
 
 # tile views
 # The tile's own views, written from its routed layout, are taken once they
 # exist. Until then the top takes interim views made from the tile's placed
 # database, and the tile has no GDS.
-TILE_WORK_DIR = $(abspath build/flow_tile)
+TILE_WORK_DIR = $(abspath $(TILE_WORK))
 TILE_FINAL_VIEWS = $(TILE_WORK_DIR)/views
 TILE_DB ?= $(TILE_WORK_DIR)/results/asap7/sfu_tile/base/3_place.odb
 TILE_SDC ?= $(abspath constraints/sfu_tile.sdc)
@@ -33,8 +33,9 @@ TILE_TYPICAL_LIB = $(TILE_VIEWS)/sfu_tile_typical.lib
 export TILE_GDS = $(if $(filter $(TILE_FINAL_VIEWS),$(TILE_VIEWS)),$(wildcard $(TILE_WORK_DIR)/results/asap7/sfu_tile/base/6_final.gds))
 
 # flow
+TOP_CONFIG ?= $(FLOW_TOP_DIR)/config.mk
 FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_TOP_DIR)/config.mk \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) ROUTER_SETTINGS_TCL=$(TOP_ROUTER_SETTINGS) \
 	$(if $(FLOW_DONT_USE),DONT_USE_CELLS="$(FLOW_DONT_USE)") \
@@ -43,7 +44,7 @@ FLOW_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A new netlist, SDC or tile view drops the flow's first database, so that
 # every stage after it runs again.
 # The default netlist is synthesized again first when its RTL or SDC changed.
-TOP_NETLIST_RULE = $(if $(filter $(abspath build/synth/sfu_top/sfu_top.v),$(TOP_NETLIST)),build/synth/sfu_top/sfu_top.v)
+TOP_NETLIST_RULE = $(if $(filter $(abspath $(SYNTH_DIR)/sfu_top/sfu_top.v),$(TOP_NETLIST)),$(SYNTH_DIR)/sfu_top/sfu_top.v)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(or $(TOP_NETLIST_RULE),$(TOP_NETLIST))
 	mkdir -p $(@D)
@@ -91,7 +92,7 @@ TOP_DEFS = for stage in $(TOP_RESULTS)/$(1)*.odb; do \
 TOP_STALE = if [ $(STAMP_DIR)/$(2).sha -nt $(TOP_RESULTS)/$(1).odb ]; then rm -f $(TOP_RESULTS)/$(1).odb; fi
 $(STAMP_DIR)/top-floorplan.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk pins.tcl macros.tcl rows.tcl pdn.tcl) \
 	$(FLOW_TOP_DIR)/../common/scan_swap.tcl
-$(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl \
+$(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl report_classes.tcl \
 	scan_stitch.tcl resize.tcl report_place.tcl check_place.tcl picture.tcl)
 $(STAMP_DIR)/top-detail-place.sha: STAMP_FILES = $(FLOW_TOP_DIR)/config.mk $(FLOW_TOP_DIR)/post_place.tcl \
 	$(FLOW_TOP_DIR)/../common/clone_registers.tcl
@@ -107,7 +108,8 @@ TOP_CLOCK_REPORT = $(FLOW_TOP) run RUN_SCRIPT=$(FLOW_TOP_DIR)/report_clock.tcl \
 	STAGE_PARASITICS=$(3) STAGE_SPEF=$(TOP_RESULTS)/6_final.spef STAGE_REPORT=$(1)_clock_top.rpt
 
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef) $(TILE_LEF)
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef) $(TILE_LEF)
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top views-top
 

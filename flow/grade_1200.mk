@@ -1,0 +1,56 @@
+# the 1,200 MHz grade
+# `make GRADE=1200 TARGET` builds TARGET for the grade: the same rules as the
+# base grade, with the grade's clock, configurations and build folders.
+GRADE_DIR := $(abspath build/grade_1200)
+export SFU_CLK_PS = 833
+
+STAMP_DIR = $(GRADE_DIR)/stamps
+SYNTH_DIR = $(GRADE_DIR)/synth
+ECO_DIR = $(GRADE_DIR)/eco
+
+# levels
+# The tile is the base grade's RTL. The top is synthesized in a patched copy
+# of the checkout, with release 1.2's change.
+TILE_LEVEL = sfu_tile_1200
+TILE_WORK = $(GRADE_DIR)/flow_tile
+TILE_CONFIG = flow/sfu_tile_1200/config.mk
+TOP_LEVEL = sfu_top_1200
+TOP_WORK = $(GRADE_DIR)/flow_top
+TOP_CONFIG = flow/sfu_top_1200/config.mk
+SYNTH_TOP_SOURCE = $(ECO_DIR)/src
+SYNTH_TOP_INPUTS = eco/sine_negative_zero.patch
+
+# SLVT cells come in only by the layout's setup repair. No buffer may be SLVT,
+# so that hold repair never takes one.
+GRADE_DONT_USE = BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+export EQUIVALENCE_VT = LVT RVT SLVT
+
+# checks
+CHECK_DIR = $(GRADE_DIR)/own_checks
+CHECK_TILE_RESULTS = $(TILE_WORK)/results/asap7/sfu_tile/base
+CHECK_TOP_RESULTS = $(TOP_WORK)/results/asap7/sfu_top/base
+SIM_CHECKS_DIR = $(GRADE_DIR)/sim_checks
+EQUIVALENCE_DIR = $(GRADE_DIR)/equivalence
+RESET_RTL = $(ECO_DIR)/src/rtl/sfu_pkg.sv $(filter-out %/sfu_pkg.sv,$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv)))
+
+# the patched copy comes before the top's synthesis
+GRADE_SOURCE = $(ECO_DIR)/src/design.json
+
+# the sign-off command's design files of the grade's levels
+GRADE_TILE_DESIGN = $(GRADE_DIR)/sfu_tile_1200.json
+GRADE_TOP_DESIGN = $(GRADE_DIR)/sfu_top_1200.json
+
+$(GRADE_DIR)/sfu_tile_1200.json: designs/sfu_tile.json scripts/grade/design.py
+	mkdir -p $(@D)
+	python3 scripts/grade/design.py $< $@ 0.833 $(TILE_CONFIG)
+
+$(GRADE_DIR)/sfu_top_1200.json: $(ECO_DIR)/design.json scripts/grade/design.py
+	mkdir -p $(@D)
+	python3 scripts/grade/design.py $< $@ 0.833 $(TOP_CONFIG)
+
+# hand-off of the grade's routed top, not an ECO
+HANDOFF_TILE_LEVEL = sfu_tile_1200
+HANDOFF_TOP_LEVEL = sfu_top_1200
+HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
+HANDOFF_TOP_VIEW_DIR = $(TOP_VIEW_DIR)
+HANDOFF_TOP_FLOW = $(FLOW_TOP)
