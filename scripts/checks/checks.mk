@@ -40,7 +40,7 @@ CHECK_SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CHECK_SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 CHECK_LIMITS = STAGE_SPREAD_PS=$(STAGE_SPREAD_PS) FANOUT_LIMIT=$(FANOUT_LIMIT) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
-	FLAT_SLACK_PS=$(FLAT_SLACK_PS)
+	FLAT_SLACK_PS=$(FLAT_SLACK_PS) SLVT_HOLD_GUARD_PS=$(SLVT_HOLD_GUARD_PS)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMITS)
 TILE_CHECK_ENV = $(CHECK_ENV) DESIGN=sfu_tile DEF_FILE=$(CHECK_TILE_DEF) SPEF_FILE=$(CHECK_TILE_SPEF) \
 	SDC_FILE=$(CHECK_TILE_SDC)
@@ -67,6 +67,7 @@ CHECK_RUN = mkdir -p $(CHECK_DIR); \
 	exit $$status
 
 OWN_CHECKS = own-stage-balance own-control-fanout-tile own-control-fanout-top own-slvt-share-tile own-slvt-share-top \
+	own-slvt-hold-tile own-slvt-hold-top \
 	own-flat-timing-setup own-flat-timing-setup-shift own-flat-timing-hold own-flat-timing-hold-shift own-reset-gate \
 	own-clock-slew-tile-func own-clock-slew-tile-shift own-clock-slew-top-func own-clock-slew-top-shift
 
@@ -120,6 +121,13 @@ own-slvt-share-tile:
 own-slvt-share-top:
 	@$(call CHECK_RUN,slvt_share_top,env $(TOP_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/slvt_share.tcl)
 
+# SLVT cells in no buffer and with hold slack at FF, in functional mode
+own-slvt-hold-tile: $(CHECK_TILE_SPEF)
+	@$(call CHECK_RUN,slvt_hold_tile,env $(TILE_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/slvt_hold.tcl)
+
+own-slvt-hold-top: $(CHECK_TOP_SPEF)
+	@$(call CHECK_RUN,slvt_hold_top,env $(TOP_CHECK_ENV) $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/slvt_hold.tcl)
+
 # flat timing of the top with every tile's netlist and parasitics, one corner
 # a session
 FLAT_INPUTS = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)
@@ -156,7 +164,8 @@ own-clock-slew-top-func own-clock-slew-top-shift: own-clock-slew-top-%: $(CHECK_
 	@$(call CHECK_RUN,clock_slew_top_$*,env $(TOP_CHECK_ENV) SIGNOFF_MODE=$* $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/clock_slew.tcl)
 
 # Each check has to fail once on a bad input or a tightened limit: a stage
-# spread of 10 ps, a fanout limit of 4, a tile whose LVT cells are all SLVT,
+# spread of 10 ps, a fanout limit of 4, a tile whose LVT cells are all SLVT
+# (for the share and for SLVT buffers and hold),
 # a flat slack floor of 100 ps, a reset-gate floor of 2 ns, a clock-path slew
 # limit of 10 ps, and a tile layout cut off after 3 MB. This target passes only
 # when every one of them fails.
@@ -175,6 +184,7 @@ own-checks-fault: $(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF)
 	@failed=""; \
 	for fault in "own-stage-balance STAGE_SPREAD_PS=10" "own-control-fanout-top FANOUT_LIMIT=4" \
 	    "own-slvt-share-tile CHECK_TILE_DEF=$(FAULT_DIR)/inputs/sfu_tile_slvt.def" \
+	    "own-slvt-hold-tile CHECK_TILE_DEF=$(FAULT_DIR)/inputs/sfu_tile_slvt.def" \
 	    "own-flat-timing-setup FLAT_SLACK_PS=100" "own-reset-gate RESET_GATE_SLACK_PS=2000" \
 	    "own-clock-slew-tile-func CHECK_TILE_SDC=$(FAULT_DIR)/inputs/sfu_tile_slew.sdc" \
 	    "own-stage-balance CHECK_TILE_DEF=$(FAULT_DIR)/inputs/cut/6_final.def"; do \
