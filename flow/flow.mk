@@ -85,7 +85,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_PLACE_INPUTS)
 # clock tree, with timing repaired at both corners
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 
-$(STAMP_DIR)/tile-cts.sha: STAMP_FILES = $(TILE_CONFIG) $(addprefix flow/sfu_tile/,config.mk pre_cts.tcl post_cts.tcl)
+$(STAMP_DIR)/tile-cts.sha: STAMP_FILES = $(TILE_CONFIG) $(addprefix flow/sfu_tile/,config.mk pre_cts.tcl post_cts.tcl) $(GRADE_FLOW_SCRIPTS)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile-cts.sha
 	$(FLOW_TILE) do-cts

@@ -20,6 +20,9 @@ TOP_CONFIG = flow/sfu_top_1200/config.mk
 SYNTH_TOP_SOURCE = $(ECO_DIR)/src
 SYNTH_TOP_INPUTS = eco/sine_negative_zero.patch
 
+# the grade's own hooks, which the stages' stamps follow
+GRADE_FLOW_SCRIPTS = $(wildcard flow/sfu_tile_1200/*.tcl flow/sfu_top_1200/*.tcl) flow/common/slvt_hold_guard.tcl
+
 # SLVT cells come in only by the layout's setup repair. No buffer may be SLVT,
 # so that hold repair never takes one.
 GRADE_DONT_USE = BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL

@@ -4,10 +4,10 @@
 proc report_path_classes {report} {
   set classes [list \
     input      [list -from [get_ports {op_valid op_code* op_tag* op_mask* op_data*}]] \
-    output     [list -to [get_ports {op_ready res_*}]] \
+    output     [list -from [all_registers -clock_pins] -to [get_ports {op_ready res_*}]] \
     reset_gate [list -from [get_ports rst_n] -to [get_ports {op_ready res_valid}]] \
     sram_addr  [list -to [get_pins {u_ram_*/addr_in* u_ram_*/ce_in u_ram_*/we_in}]] \
-    sram_read  [list -from [get_pins {u_ram_*/rd_out*}]] \
+    sram_read  [list -from [get_pins {u_ram_*/rd_out*}] -to [get_pins {u_tile_*/coef_*}]] \
     tile_in    [list -to [get_pins {u_tile_*/in_*}]] \
     tile_out   [list -from [get_pins {u_tile_*/out_*}]]]
   set period [get_property [get_clocks clk] period]

@@ -83,7 +83,7 @@ foreach scene {slow fast} {
 }
 
 set ports [concat [port_registers $block op_*] [port_registers $block res_*]]
-set period 938.0
+set period [get_property [get_clocks clk] period]
 set bar [expr {max(0.05 * $period, 30.0)}]
 puts $report "clk arrivals, ps"
 puts $report [format "%-6s %8s %8s %8s %10s %10s %10s" corner flops mean spread port_regs port_early port_late]
@@ -313,3 +313,7 @@ report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1 >> $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $::env(REPORTS_DIR)/$::env(STAGE_REPORT)
+
+# path classes
+source [file join [file dirname [info script]] report_classes.tcl]
+report_path_classes $::env(REPORTS_DIR)/$::env(STAGE_REPORT)

@@ -90,15 +90,16 @@ TOP_DEFS = for stage in $(TOP_RESULTS)/$(1)*.odb; do \
 # A stage's database goes when the content stamp of its scripts and settings
 # is newer, since the stock flow tracks only databases.
 TOP_STALE = if [ $(STAMP_DIR)/$(2).sha -nt $(TOP_RESULTS)/$(1).odb ]; then rm -f $(TOP_RESULTS)/$(1).odb; fi
-$(STAMP_DIR)/top-floorplan.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk pins.tcl macros.tcl rows.tcl pdn.tcl) \
+$(STAMP_DIR)/top-floorplan.sha: STAMP_FILES = $(TOP_CONFIG) $(addprefix $(FLOW_TOP_DIR)/,config.mk pins.tcl macros.tcl rows.tcl pdn.tcl) \
 	$(FLOW_TOP_DIR)/../common/scan_swap.tcl
 $(STAMP_DIR)/top-place.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,slots.tcl global_place.tcl clock_gates.tcl report_classes.tcl \
 	scan_stitch.tcl resize.tcl report_place.tcl check_place.tcl picture.tcl)
 $(STAMP_DIR)/top-detail-place.sha: STAMP_FILES = $(FLOW_TOP_DIR)/config.mk $(FLOW_TOP_DIR)/post_place.tcl \
 	$(FLOW_TOP_DIR)/../common/clone_registers.tcl
 $(STAMP_DIR)/top-cts.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,config.mk slots.tcl clock_tree.tcl clock_arrival.tcl \
-	clock_balance.tcl sram_clocks.tcl scan_order.tcl post_cts.tcl parasitics.tcl report_clock.tcl pre_global_route.tcl) \
-	$(TOP_ROUTER_SETTINGS)
+	clock_balance.tcl sram_clocks.tcl scan_order.tcl post_cts.tcl parasitics.tcl report_clock.tcl report_classes.tcl \
+	pre_global_route.tcl) \
+	$(TOP_ROUTER_SETTINGS) $(GRADE_FLOW_SCRIPTS)
 $(STAMP_DIR)/top-final.sha: STAMP_FILES = $(addprefix $(FLOW_TOP_DIR)/,final_report.tcl picture.tcl)
 $(STAMP_DIR)/top-views.sha: STAMP_FILES = $(TOP_SDC) $(FLOW_TOP_DIR)/views.tcl
 
