@@ -636,12 +636,19 @@ Threshold voltage
 SLVT cells make up at most 25% of each level's cells, counted for each level
 apart. They enter only through the layout's setup repair, which swaps the
 threshold voltage of cells on paths that fail at SS. The grade's flow bars
-SLVT buffers from every repair, so no hold buffer and no repair buffer is
-SLVT. Flops and the clock tree stay LVT, the first threshold voltage named in
-the flow, as in the base grade. The tile's insertion delay and clock-to-output
-then track the base grade's views, and the top's tree balances against them.
-Synthesis of the grade maps to LVT and RVT at 833 ps and leaves SLVT to the
-layout, which sees the wires.
+SLVT buffers and flops from every repair, so no hold buffer and no repair
+buffer is SLVT. Flops and the clock tree stay LVT, the first threshold voltage
+named in the flow, as in the base grade. The tile's insertion delay and
+clock-to-output then track the base grade's views, and the top's tree
+balances against them. Synthesis of the grade maps to LVT and RVT at 833 ps
+and leaves SLVT to the layout, which sees the wires.
+
+An SLVT cell must not sit on a path whose hold slack at FF is under 15 ps,
+the flow's hold margin of 10 ps and the 5 ps by which flat timing reads hold
+inside a tile worse than the tile alone. After the clock tree and again after
+global routing, the flow returns any such cell to LVT, keeps it there, and
+repairs timing around it. The project's check ``slvt_hold`` holds each routed
+level to this rule and to the absence of SLVT buffers.
 
 Building the grade
 ~~~~~~~~~~~~~~~~~~
@@ -650,9 +657,12 @@ The grade's settings come through its own configuration files
 (``flow/sfu_tile_1200/config.mk``, ``flow/sfu_top_1200/config.mk``,
 ``signoff/sfu_tile_1200.toml`` and ``signoff/sfu_top_1200.toml``). The
 constraints of both grades read the period from ``SFU_CLK_PS``, which is 938
-unless set and which the grade sets to 833. Scripts common to both grades read
+unless set and which the grade sets to 833. ``make GRADE=1200 TARGET`` builds
+a target of the grade with the base grade's rules and the grade's settings
+and build folders (``flow/grade_1200.mk``). Scripts common to both grades read
 variables that default to the base grade's behaviour, so the base grade's
-layouts stay as released.
+layouts stay as released, which ``make check-base-layouts`` compares with
+release 1.2's.
 
 RTL freeze
 ----------
