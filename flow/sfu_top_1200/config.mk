@@ -10,3 +10,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SLVT_HOLD_GUARD_PS = 15
 export POST_CTS_TCL = $(GRADE_FLOW)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(GRADE_FLOW)/post_global_route.tcl
+
+# A steering register's scan-in load stays on the original, and the control
+# fanout limit of 32 counts it. At 833 ps repair takes the buffers off these
+# nets, so a copy is made beyond 31 other loads.
+export CLONE_MAX_LOADS = 31
