@@ -18,6 +18,9 @@ TOP_LEVEL = sfu_top_1200
 TOP_WORK = $(GRADE_DIR)/flow_top
 TOP_CONFIG = flow/sfu_top_1200/config.mk
 SYNTH_TOP_SOURCE = $(ECO_DIR)/src
+# Set here, not taken from the environment, where a make of the base grade
+# that calls this one has exported its own netlist.
+export TOP_NETLIST = $(SYNTH_DIR)/sfu_top/sfu_top.v
 SYNTH_TOP_INPUTS = eco/sine_negative_zero.patch
 
 # the grade's own hooks, which the stages' stamps follow
