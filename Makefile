@@ -83,9 +83,10 @@ SIGNOFF_LOG = build/signoff_steps
 signoff-tile: $(TILE_RESULTS)/6_final.gds $(GRADE_TILE_DESIGN)
 	signoff run signoff/$(TILE_LEVEL).toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TILE_LEVEL)
 
-# The top, its ECO and the grade's top are signed off side by side, beside
-# the own checks, so each run takes fewer threads.
-SIGNOFF_TOP_JOBS ?= 5
+# Two top-level runs go side by side, beside the own checks: the top and then
+# its ECO, and the grade's top. Three at once, with flat timing, ran out of
+# the machine's 47 GB (the clean run of 17:00 on 25 December).
+SIGNOFF_TOP_JOBS ?= 6
 
 signoff-top: finish-top $(GRADE_TOP_DESIGN)
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_LEVEL)
@@ -126,8 +127,8 @@ signoff:
 	@$(call SIGNOFF_LAYOUT_FAILED,top)
 	@$(call SIGNOFF_LAYOUT_FAILED,top-1200)
 	$(call SIGNOFF_LAYOUT,eco,eco-top views-top-eco)
-	$(call SIGNOFF_STEP,signoff-top) & \
-	{ test -e $(SIGNOFF_LOG)/layout-eco.failed || $(call SIGNOFF_STEP,signoff-top-eco); } & \
+	{ $(call SIGNOFF_STEP,signoff-top); \
+	  test -e $(SIGNOFF_LOG)/layout-eco.failed || $(call SIGNOFF_STEP,signoff-top-eco); } & \
 	$(call SIGNOFF_STEP,signoff-top,1200) & \
 	{ for step in $(OWN_STEPS); do $(call SIGNOFF_STEP,$$step); done; \
 	  for step in $(GRADE_OWN_STEPS); do $(call SIGNOFF_STEP,$$step,1200); done; } & \
