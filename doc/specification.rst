@@ -637,10 +637,12 @@ SLVT cells make up at most 25% of each level's cells, counted for each level
 apart. They enter only through the layout's setup repair, which swaps the
 threshold voltage of cells on paths that fail at SS. The grade's flow bars
 SLVT buffers and flops from every repair, so no hold buffer and no repair
-buffer is SLVT. Flops and the clock tree stay LVT, the first threshold voltage
-named in the flow, as in the base grade. The tile's insertion delay and
-clock-to-output then track the base grade's views, and the top's tree
-balances against them. Synthesis of the grade maps to LVT and RVT at 833 ps
+buffer is SLVT. Flops and the clock tree are meant to stay LVT, the first
+threshold voltage named in the flow, as in the base grade, so that the tile's
+insertion delay and clock-to-output track the base grade's views and the
+top's tree balances against them. The tile and every clock tree keep to
+this, but the top's repair still set 29 of its 8,351 flops to SLVT past the
+list (``runs/grade_1200.rst``, SLVT flops). Synthesis of the grade maps to LVT and RVT at 833 ps
 and leaves SLVT to the layout, which sees the wires.
 
 An SLVT cell must not sit on a path whose hold slack at FF is under 15 ps,
