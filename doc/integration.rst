@@ -20,7 +20,8 @@ Hand-off files
 
 ``make handoff`` writes the files below into ``build/handoff/sfu_top/`` and
 ``build/handoff/sfu_tile/`` from the routed databases, after ``make
-signoff``. ``build/handoff/manifest.txt`` lists each file with its size and
+signoff``, and those of the 1,200 MHz grade into ``sfu_top_1200/`` and
+``sfu_tile_1200/`` beside them. ``build/handoff/manifest.txt`` lists each file with its size and
 SHA-256, the databases with their times, and the commit of the checkout.
 Every SDC is read back in OpenSTA onto the netlist and both SPEF files before
 the manifest is written (``make check-handoff``). On the build of release
@@ -78,6 +79,43 @@ tree and placement of release 1.1 are kept. In the release 1.2 run
 (``runs/release_1.2.rst``) it kept setup at +33.0 ps (+34.9 ps before the
 ECO) and hold at +10.1 ps, took 111.5 mW on the stream and dropped 0.56% on
 VDD and 0.88% on VSS.
+
+Speed grade 1,200 MHz
+---------------------
+
+The 1,200 MHz grade (``clk`` at 833 ps) is a second hard block with the same
+footprint: the outline of 480 by 192 um, the pins, their layers, order and
+positions, the supply pins and the clocks, resets, modes and scan chains of
+the base grade. Its function is release 1.2's. It is handed off as
+``build/handoff/sfu_top_1200/`` and ``build/handoff/sfu_tile_1200/``, with the
+same set of files as the base grade's folders, and the same manifest lists
+both grades.
+
+The port delays are those of the base grade in ps (375 ps in, 420 ps out,
+2.5 ns on the register port), so the SM's own budgets do not change, and only
+the period does. Its views and SDC files are written at 833 ps. What differs
+for the integrator:
+
+================================ ============== ==============
+figure                           base grade     1,200 MHz
+================================ ============== ==============
+``clk`` period                   938 ps         833 ps
+top setup slack at SS            +33.0 ps       +33.3 ps
+top hold slack at FF             +10.1 ps       +8.4 ps
+IN and OUT register skew at SS   27.1 ps        26.2 ps
+stream power at TT               111.49 mW      121.51 mW
+leakage at TT                    1.06 mW        1.07 mW
+static IR drop, worst rail       0.88%          0.88%
+SLVT share, top / tile           0% / 0%        11.5% / 7.6%
+================================ ============== ==============
+
+The base grade's figures are those of the ECO's top, and both columns come
+from the clean ``make signoff`` of 17:00 on 25 December (commit ``b5993d7``,
+``runs/release_1.3.rst``). SLVT cells stand only on setup-critical logic;
+flops, clock buffers and hold buffers are LVT or RVT in both grades, and no
+SLVT cell has less than 15 ps of hold slack at FF. The stream power is taken at TT, where
+leakage is small. At SS the leakage of the SLVT cells grows several times
+over, which these figures leave out.
 
 Outline and abutment
 --------------------
