@@ -111,11 +111,12 @@ SLVT share, top / tile           0% / 0%        11.5% / 7.6%
 
 The base grade's figures are those of the ECO's top, and both columns come
 from the clean ``make signoff`` of 17:00 on 25 December (commit ``b5993d7``,
-``runs/release_1.3.rst``). SLVT cells stand only on setup-critical logic;
-flops, clock buffers and hold buffers are LVT or RVT in both grades, and no
-SLVT cell has less than 15 ps of hold slack at FF. The stream power is taken at TT, where
-leakage is small. At SS the leakage of the SLVT cells grows several times
-over, which these figures leave out.
+``runs/release_1.3.rst``). The grade's SLVT cells come from the layout's
+timing repair. Clock buffers and hold buffers are LVT or RVT in both grades,
+29 of the grade top's 8,351 flops are SLVT (``runs/grade_1200.rst``), and no
+SLVT cell has less than 15 ps of hold slack at FF. The stream power is taken
+at TT, where leakage is small. At SS the leakage of the SLVT cells grows
+several times over, which these figures leave out.
 
 Outline and abutment
 --------------------
