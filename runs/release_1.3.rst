@@ -1,0 +1,121 @@
+Release 1.3
+===========
+
+Release 1.3 adds the 1,200 MHz grade, levels ``sfu_tile_1200`` and
+``sfu_top_1200``, beside release 1.2's levels, which it leaves as released.
+How the grade was laid out, and the runs that decided it, are in
+``grade_1200.rst``.
+
+Clean run
+---------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
+``b5993d7`` with an empty ``build/`` and nothing else on the machine, from
+17:00 to 19:13 on 25 December (133 minutes, 1,328 minutes of CPU). A first
+start at 16:46 stopped after 7 minutes, when the grade's top took the base
+grade's netlist from the environment of the make that called it, and was
+stopped and started again on the fix.
+
+================================ ========== ======= ==========================================
+step                             ended      result  note
+================================ ========== ======= ==========================================
+both tiles, to GDS and views     17:02      done
+both tops, to GDS and views      17:10      done    beside the tiles' sign-off runs
+sign-off ``sfu_tile``            17:35      PASS
+sign-off ``sfu_tile_1200``       17:36      PASS
+ECO on the base top              17:39      done
+``check-base-layouts``           17:39      passed  the three final DEFs equal release 1.2's
+sign-off ``sfu_top``             17:55      killed  out of memory, see below
+base grade's own steps           17:39-18:40 passed every one, the fault runs included
+sign-off ``sfu_top_1200``        19:11      PASS
+sign-off ``sfu_top_eco``         19:12      PASS
+grade's own steps                18:41-19:08 passed every one
+================================ ========== ======= ==========================================
+
+Three top-level sign-off runs went side by side at 5 threads each beside the
+own checks' flat timing, and the kernel's out-of-memory killer stopped the
+``sfu_top`` run at 17:55 (a process of 9.0 GB, with the machine's 47 GB
+full). The other two runs and every own step went on and passed. ``make
+signoff`` now runs two top-level runs at a time, the top and then its ECO
+beside the grade's top (``722940a``). The ``sfu_top`` run was started again
+alone on the same build at 18:37 (``signoff run signoff/sfu_top.toml
+--record``, 4 threads). So the release did not come from one clean run that
+passed at every level, and the next clean run, with the two-at-a-time order,
+is still to be made.
+
+The base grade's final layouts were compared with release 1.2's by their
+digests without comment lines (``runs/release_1.2_layouts.sha256``,
+``scripts/records/def_digest.sh``)::
+
+  a13df12f52e4a6bfa867b31e6e6ae3d389f3a9f856ccf4fbfc9a352f9944b4db  build/flow_tile/results/asap7/sfu_tile/base/6_final.def
+  02a4406a970d8448d52cb06ac2b08b0c04e9a9db506e2e7423336612e3c313e7  build/flow_top/results/asap7/sfu_top/base/6_final.def
+  5c4121b91fee5868ef2d92384f3fae79e2594c8985b9991be472cb4dac42f4e8  build/eco/flow/results/asap7/sfu_top/eco/6_final.def
+  the base grade's layouts equal release 1.2's
+
+The comparison was seen to fail on a copy of the tile's DEF with one
+placement moved (digest ``75fd0cc6...``, ``diff`` exit 1).
+
+Sign-off figures
+----------------
+
+======================== ============== ============== ============== ==============
+figure                   ``sfu_tile``   ``sfu_top_eco`` ``sfu_tile_1200`` ``sfu_top_1200``
+======================== ============== ============== ============== ==============
+verdict                  PASS           PASS           PASS           PASS
+setup slack at SS        +35.6 ps       +33.0 ps       +38.3 ps       +33.3 ps
+hold slack at FF         +8.7 ps        +10.1 ps       +7.6 ps        +8.4 ps
+port-register skew       7.5 ps         27.1 ps        6.6 ps         26.2 ps
+stream power at TT       5.53 mW        111.49 mW      6.30 mW        121.51 mW
+static IR drop           0.29%          0.88%          0.27%          0.88%
+synthesized cells        16,575         22,629         17,292         22,582
+placed cells             19,170         35,184         19,464         34,355
+mutants, all / control   96.7% / 90%    100% / 100%    100% / 95%     100% / 100%
+======================== ============== ============== ============== ==============
+
+Own checks of the grade on the same build:
+
+=================================== ====================================================
+check                               result
+=================================== ====================================================
+stage balance, tile                 T2 to T8 within 54.7 ps (limit 90 ps)
+control fanout                      24 loads (tile), 28 (top), limit 32
+SLVT share                          7.6% of 19,464 cells (tile), 11.5% of 34,355 (top)
+SLVT hold guard                     no SLVT buffer, no SLVT output under 15 ps at FF
+flat timing, func                   +24.8 ps setup, +8.9 ps hold
+flat timing, shift                  +336.5 ps setup, +8.9 ps hold
+reset gate (G2)                     342.4 ps from ``rst_n`` to ``res_valid``, +70.6 ps
+clock-path slew                     no limit in the SDC, nothing to measure
+scan shift                          2 chains of the tile, 17 of the top, all returned
+four-state reset                    RTL and netlist pass
+floorplan and scan check            tile and top pass
+cloned-register proof               both links EQUIVALENT
+=================================== ====================================================
+
+Findings of the grade's review:
+
+* G1: the ``op_*`` and ``res_*`` port budgets of ``sfu_top_1200`` (375 ps
+  in, 420 ps out) passed the sign-off's ``sdc`` and ``slack`` items in
+  functional mode; the limits give those ports in functional mode only, and
+  the configuration holds them in shift mode as well.
+* G2: ``make own-reset-gate`` passed at 833 ps on the grade's routed top
+  (+70.6 ps).
+* G3: the SRAM address class at placement, +39.3 ps on ideal clocks
+  (95.3% of the period), the SRAM clock's lead at FF 39.3 to 50.3 ps with no
+  hold buffer on any of the 1,104 SRAM inputs, and after routing +24.2 ps
+  (address) and +386.5 ps (read) at SS (``grade_1200.rst``).
+* G4: hold buffers 2,527 at the clock tree and 4,453 after global routing
+  (scan 93, collector 999, other 3,361), against the aim of 3,000, a row of
+  the project's own in ``signoff/pending``; the input class keeps +38.4 ps of
+  setup at SS after repair.
+* G5: stream power 6.30 mW (tile, goal 6.91) and 121.51 mW (top, goal
+  126.9), with the bench at ``+period_ns=0.833``.
+
+Not run or short
+----------------
+
+* DRC: only the default draws of the sign-off runs, 36 of the tile's 60
+  windows and 192 of the top's 960, were run on the grade's layouts. The
+  further draws that release 1.0 had (all 60 and 543) were not made, and
+  stand as rows of the project's own in ``signoff/pending``.
+* The ``--release`` runs at ``sfu_tile_1200`` and ``sfu_top_1200`` and the
+  hand-off are recorded below where they ended.
