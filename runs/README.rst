@@ -58,6 +58,21 @@ date       run                      stage reached WNS      TNS       hold WNS ov
 2026-12-25 make signoff 10:49, ECO  sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.2.rst``
 2026-12-25 ECO --release 12:49      sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.2.rst``
 2026-12-25 ECO drc draws 12:49      drc           --       --        --       --        0     --           ``drc_coverage.rst``
+2026-12-25 grade tile synth 15:14   synthesis     -62.9    -8,198    --       --        --    17,292 cells ``grade_1200.rst``
+2026-12-25 grade top synth 15:16    synthesis     -181.4   -22,059   --       --        --    22,598 cells ``grade_1200.rst``
+2026-12-25 grade tile route 15:21   GDS           +35.3    0         --       --        --    SLVT fill    ``grade_1200.rst``
+2026-12-25 grade top trial 15:24    detail place  -1,636.2 --        +1.9     --        --    28,376 cells ``grade_1200.rst``
+2026-12-25 grade top route 15:32    GDS           +18.5    0         +9.8     --        --    4,019 hold   ``grade_1200.rst``
+2026-12-25 grade top route 15:52    GDS           +20.3    0         +7.1     --        --    4,544 hold   ``grade_1200.rst``
+2026-12-25 grade tile signoff 15:52 sign-off      +38.3    --        +7.6     --        0     5,205 die    ``grade_1200.rst``
+2026-12-25 grade top route 16:32    GDS           +24.2    0         +10.3    --        --    28 fanout    ``grade_1200.rst``
+2026-12-25 ECO drc draws 15:14      drc           --       --        --       --        0     --           ``drc_coverage.rst``
+2026-12-25 make signoff 16:46       top layout    --       --        --       --        --    --           ``release_1.3.rst``
+2026-12-25 make signoff 17:00, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    ``release_1.3.rst``
+2026-12-25 make signoff 17:00, top  killed        --       --        --       --        --    92,160 die   ``release_1.3.rst``
+2026-12-25 make signoff 17:00, ECO  sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.3.rst``
+2026-12-25 clean 17:00, tile 1200   sign-off      +38.3    --        +7.6     --        0     5,205 die    ``release_1.3.rst``
+2026-12-25 clean 17:00, top 1200    sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.3.rst``
 ========== ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 on 24 December

@@ -16,21 +16,21 @@ start at 16:46 stopped after 7 minutes, when the grade's top took the base
 grade's netlist from the environment of the make that called it, and was
 stopped and started again on the fix.
 
-================================ ========== ======= ==========================================
-step                             ended      result  note
-================================ ========== ======= ==========================================
-both tiles, to GDS and views     17:02      done
-both tops, to GDS and views      17:10      done    beside the tiles' sign-off runs
-sign-off ``sfu_tile``            17:35      PASS
-sign-off ``sfu_tile_1200``       17:36      PASS
-ECO on the base top              17:39      done
-``check-base-layouts``           17:39      passed  the three final DEFs equal release 1.2's
-sign-off ``sfu_top``             17:55      killed  out of memory, see below
-base grade's own steps           17:39-18:40 passed every one, the fault runs included
-sign-off ``sfu_top_1200``        19:11      PASS
-sign-off ``sfu_top_eco``         19:12      PASS
-grade's own steps                18:41-19:08 passed every one
-================================ ========== ======= ==========================================
+================================ =========== ======= ==========================================
+step                             ended       result  note
+================================ =========== ======= ==========================================
+both tiles, to GDS and views     17:02       done
+both tops, to GDS and views      17:10       done    beside the tiles' sign-off runs
+sign-off ``sfu_tile``            17:35       PASS
+sign-off ``sfu_tile_1200``       17:36       PASS
+ECO on the base top              17:39       done
+``check-base-layouts``           17:39       passed  the three final DEFs equal release 1.2's
+sign-off ``sfu_top``             17:55       killed  out of memory, see below
+base grade's own steps           17:39-18:40 passed  every one, the fault runs included
+sign-off ``sfu_top_1200``        19:11       PASS
+sign-off ``sfu_top_eco``         19:12       PASS
+grade's own steps                18:41-19:08 passed  every one
+================================ =========== ======= ==========================================
 
 Three top-level sign-off runs went side by side at 5 threads each beside the
 own checks' flat timing, and the kernel's out-of-memory killer stopped the
@@ -58,19 +58,19 @@ placement moved (digest ``75fd0cc6...``, ``diff`` exit 1).
 Sign-off figures
 ----------------
 
-======================== ============== ============== ============== ==============
-figure                   ``sfu_tile``   ``sfu_top_eco`` ``sfu_tile_1200`` ``sfu_top_1200``
-======================== ============== ============== ============== ==============
-verdict                  PASS           PASS           PASS           PASS
-setup slack at SS        +35.6 ps       +33.0 ps       +38.3 ps       +33.3 ps
-hold slack at FF         +8.7 ps        +10.1 ps       +7.6 ps        +8.4 ps
-port-register skew       7.5 ps         27.1 ps        6.6 ps         26.2 ps
-stream power at TT       5.53 mW        111.49 mW      6.30 mW        121.51 mW
-static IR drop           0.29%          0.88%          0.27%          0.88%
-synthesized cells        16,575         22,629         17,292         22,582
-placed cells             19,170         35,184         19,464         34,355
-mutants, all / control   96.7% / 90%    100% / 100%    100% / 95%     100% / 100%
-======================== ============== ============== ============== ==============
+======================== ================ ================ ================= =================
+figure                   ``sfu_tile``     ``sfu_top_eco``  ``sfu_tile_1200`` ``sfu_top_1200``
+======================== ================ ================ ================= =================
+verdict                  PASS             PASS             PASS              PASS
+setup slack at SS        +35.6 ps         +33.0 ps         +38.3 ps          +33.3 ps
+hold slack at FF         +8.7 ps          +10.1 ps         +7.6 ps           +8.4 ps
+port-register skew       7.5 ps           27.1 ps          6.6 ps            26.2 ps
+stream power at TT       5.53 mW          111.49 mW        6.30 mW           121.51 mW
+static IR drop           0.29%            0.88%            0.27%             0.88%
+synthesized cells        16,575           22,629           17,292            22,582
+placed cells             19,170           35,184           19,464            34,355
+mutants, all / control   96.7% / 90%      100% / 100%      100% / 95%        100% / 100%
+======================== ================ ================ ================= =================
 
 Own checks of the grade on the same build:
 
