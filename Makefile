@@ -156,4 +156,4 @@ test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalen
 
 # the 1,200 MHz grade's synthesis, placed tile and constraints
 test-grade:
-	$(MAKE) --no-print-directory GRADE=1200 check-floorplan-tile early-tile early-top
+	$(MAKE) --no-print-directory GRADE=1200 place-tile check-floorplan-tile early-tile early-top
