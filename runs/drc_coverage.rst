@@ -14,6 +14,52 @@ folders to renew them), which places each clip on the grid by the median
 centre of its metal and via layers. Column 0 is the west edge and row 0 the
 south edge.
 
+Release 1.3, 1,200 MHz grade
+----------------------------
+
+The grade's tile was drawn in the clean ``make signoff`` of 17:00 on 25
+December (commit ``b5993d7``, default draw), again in its ``--release`` run
+on the same build (the same windows), and with seeds 2 to 5 after it, at 2
+threads each (20 to 23 minutes a draw). Together they checked all 60 of the
+tile's windows and found no marker in a judged rule. The grade's top was
+drawn only in its sign-off run's default draw (192 of 960 windows, 210,960
+markers in rules that stock blocks break too, none judged), and its further
+draws are a row of the project's own in ``signoff/pending``.
+
+========================================== ======== =========== ========= ================
+tile draw, 1,200 MHz                       windows  new         markers   result
+                                                                unjudged
+========================================== ======== =========== ========= ================
+sign-off of 17:00 on 25 December (default) 36       36          12,680    PASS, 0 judged
+``--release`` run, same windows            36       0           12,680    PASS, 0 judged
+seed 2                                     36       14          12,566    PASS, 0 judged
+seed 3                                     36       7           12,853    PASS, 0 judged
+seed 4                                     36       1           12,815    PASS, 0 judged
+seed 5                                     36       2           12,534    PASS, 0 judged
+========================================== ======== =========== ========= ================
+
+::
+
+  build/signoff/sfu_tile_1200: 36 clips, 36 windows, 36 new, 36 of 60 so far
+  build/signoff/sfu_tile_1200_release: 36 clips, 36 windows, 0 new, 36 of 60 so far
+  build/drc_seeds/sfu_tile_1200_s2: 36 clips, 36 windows, 14 new, 50 of 60 so far
+  build/drc_seeds/sfu_tile_1200_s3: 36 clips, 36 windows, 7 new, 57 of 60 so far
+  build/drc_seeds/sfu_tile_1200_s4: 36 clips, 36 windows, 1 new, 58 of 60 so far
+  build/drc_seeds/sfu_tile_1200_s5: 36 clips, 36 windows, 2 new, 60 of 60 so far
+  covered 60 of 60 windows of 9.00 x 9.64 um
+  unchecked: none
+  map, north at the top, west at the left (# checked, . unchecked):
+    9 ######
+    8 ######
+    7 ######
+    6 ######
+    5 ######
+    4 ######
+    3 ######
+    2 ######
+    1 ######
+    0 ######
+
 Release 1.2
 -----------
 
