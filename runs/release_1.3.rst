@@ -110,12 +110,30 @@ Findings of the grade's review:
 * G5: stream power 6.30 mW (tile, goal 6.91) and 121.51 mW (top, goal
   126.9), with the bench at ``+period_ns=0.833``.
 
+After the run
+-------------
+
+The clean run's record (``runs/signoff.csv``) was committed in the clone
+(``1cbc67f``) before anything else read the checkout, so that the hand-off's
+manifest names a commit with nothing uncommitted.
+
+* ``signoff run --release`` at ``sfu_tile_1200`` on the same build, 19:02 to
+  19:42, 3 threads: SIGNOFF PASS, 28 items, its figures within 2% of the
+  record.
+* ``make handoff`` on the same build, 19:52 to 20:02 (10 minutes 15 s, beside
+  two sign-off runs): 42 files in four folders (``sfu_tile``, ``sfu_top``
+  from the ECO, ``sfu_tile_1200``, ``sfu_top_1200``), the manifest naming the
+  four databases and checkout ``1cbc67f`` with no uncommitted change, and all
+  eight SDC read-backs passed (the grade's top: +24.8 ps setup, +8.9 ps hold
+  in functional mode). The two grades' pin-order files are equal byte for
+  byte.
+* DRC draws of the grade's tile with seeds 2 to 5: all 60 windows, no judged
+  marker (``drc_coverage.rst``).
+
 Not run or short
 ----------------
 
-* DRC: only the default draws of the sign-off runs, 36 of the tile's 60
-  windows and 192 of the top's 960, were run on the grade's layouts. The
-  further draws that release 1.0 had (all 60 and 543) were not made, and
-  stand as rows of the project's own in ``signoff/pending``.
-* The ``--release`` runs at ``sfu_tile_1200`` and ``sfu_top_1200`` and the
-  hand-off are recorded below where they ended.
+* DRC on the grade's top: only its sign-off run's default draw, 192 of 960
+  windows, no judged marker. The further draws that release 1.0 had (543
+  windows) were not made, and stand as a row of the project's own in
+  ``signoff/pending``.
