@@ -16,6 +16,23 @@ sfu_tile,setup_slack_ns,0.035562
 sfu_tile,synth_cells,16575
 sfu_tile,timed_endpoints,13094
 sfu_tile,wire_length_um,84094
+sfu_tile_1200,bench_ipa_pixels_per_cycle,32
+sfu_tile_1200,bench_latency_cycles,14
+sfu_tile_1200,bench_sfu_lanes_per_cycle,8
+sfu_tile_1200,bench_stream_end_ns,37207
+sfu_tile_1200,bench_stream_start_ns,34835
+sfu_tile_1200,cell_area_um2,2920.64
+sfu_tile_1200,core_area_um2,4884.88
+sfu_tile_1200,die_area_um2,5205.06
+sfu_tile_1200,excepted_endpoints,0
+sfu_tile_1200,exceptions,1
+sfu_tile_1200,hold_slack_ns,0.007641
+sfu_tile_1200,period_ns,0.833
+sfu_tile_1200,power_mw,6.29896
+sfu_tile_1200,setup_slack_ns,0.038283
+sfu_tile_1200,synth_cells,17292
+sfu_tile_1200,timed_endpoints,13094
+sfu_tile_1200,wire_length_um,83554.6
 sfu_top,bench_ipa_pixels_per_cycle,32
 sfu_top,bench_latency_cycles,14
 sfu_top,bench_sfu_lanes_per_cycle,8
@@ -34,6 +51,24 @@ sfu_top,setup_slack_ns,0.034927
 sfu_top,synth_cells,22587
 sfu_top,timed_endpoints,42202
 sfu_top,wire_length_um,539102
+sfu_top_1200,bench_ipa_pixels_per_cycle,32
+sfu_top_1200,bench_latency_cycles,14
+sfu_top_1200,bench_sfu_lanes_per_cycle,8
+sfu_top_1200,bench_stream_end_ns,37238
+sfu_top_1200,bench_stream_start_ns,34835
+sfu_top_1200,cell_area_um2,5308.16
+sfu_top_1200,core_area_um2,43484.1
+sfu_top_1200,die_area_um2,92160
+sfu_top_1200,excepted_endpoints,5047
+sfu_top_1200,exceptions,18
+sfu_top_1200,hold_slack_ns,0.008447
+sfu_top_1200,max_delays_ns,15.833
+sfu_top_1200,period_ns,0.833
+sfu_top_1200,power_mw,121.512
+sfu_top_1200,setup_slack_ns,0.033343
+sfu_top_1200,synth_cells,22582
+sfu_top_1200,timed_endpoints,42406
+sfu_top_1200,wire_length_um,539204
 sfu_top_eco,bench_ipa_pixels_per_cycle,32
 sfu_top_eco,bench_latency_cycles,14
 sfu_top_eco,bench_sfu_lanes_per_cycle,8
