@@ -39,7 +39,8 @@ full). The other two runs and every own step went on and passed. ``make
 signoff`` now runs two top-level runs at a time, the top and then its ECO
 beside the grade's top (``722940a``). The ``sfu_top`` run was started again
 alone on the same build at 18:37 (``signoff run signoff/sfu_top.toml
---record``, 4 threads). So the release did not come from one clean run that
+--record``, 4 threads) and ended in SIGNOFF PASS at 20:15 (29 items, +34.9 ps
+setup, +10.1 ps hold, 111.52 mW, its figures within 2% of the record). So the release did not come from one clean run that
 passed at every level, and the next clean run, with the two-at-a-time order,
 is still to be made.
 
