@@ -8,6 +8,10 @@ for setup and FF for hold, with scan flops, clock gates, 5% OCV and 28 ps of
 setup uncertainty, as in the base grade. Every run below used the stock flow
 with the project's hooks at 4 threads.
 
+The routed layouts of the clean run of 17:00 are ``sfu_top_1200_routed.png``
+and ``sfu_tile_1200_routed.png``, drawn by ``flow/sfu_top/picture.tcl`` and
+``flow/common/picture.tcl`` and scaled down for the repository.
+
 Synthesis
 ---------
 
