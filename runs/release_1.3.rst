@@ -121,6 +121,9 @@ manifest names a commit with nothing uncommitted.
 * ``signoff run --release`` at ``sfu_tile_1200`` on the same build, 19:02 to
   19:42, 3 threads: SIGNOFF PASS, 28 items, its figures within 2% of the
   record.
+* ``signoff run --release`` at ``sfu_top_1200`` on the same build, 19:19 to
+  20:50, 5 threads: SIGNOFF PASS, 30 items, levels (the grade tile's run),
+  goals and record among them.
 * ``make handoff`` on the same build, 19:52 to 20:02 (10 minutes 15 s, beside
   two sign-off runs): 42 files in four folders (``sfu_tile``, ``sfu_top``
   from the ECO, ``sfu_tile_1200``, ``sfu_top_1200``), the manifest naming the
