@@ -27,7 +27,11 @@ Every SDC is read back in OpenSTA onto the netlist and both SPEF files before
 the manifest is written (``make check-handoff``). On the build of release
 1.2's run, once the ECO's final constraints file was copied for it
 (``267abec``), the whole target took 7 minutes 41 seconds, its manifest
-listed 21 files, and every read-back passed (``runs/release_1.2.rst``).
+listed 21 files, and every read-back passed (``runs/release_1.2.rst``). On
+the build of release 1.3's run it took 13 minutes 30 seconds beside two
+sign-off runs and three DRC draws, its manifest listed 42 files in the four
+folders and named checkout ``361a93a``, and all eight read-backs passed
+(``runs/release_1.3.rst``).
 
 ============================== ============================================================
 file                           contents
@@ -110,8 +114,9 @@ SLVT share, top / tile           0% / 0%        11.5% / 7.6%
 ================================ ============== ==============
 
 The base grade's figures are those of the ECO's top, and both columns come
-from the clean ``make signoff`` of 17:00 on 25 December (commit ``b5993d7``,
-``runs/release_1.3.rst``). The grade's SLVT cells come from the layout's
+from release 1.3's clean ``make signoff`` of 21:22 on 25 December (commit
+``361a93a``, ``runs/release_1.3.rst``), which repeated the figures of the
+run of 17:00. The grade's SLVT cells come from the layout's
 timing repair. Clock buffers and hold buffers are LVT or RVT in both grades,
 29 of the grade top's 8,351 flops are SLVT (``runs/grade_1200.rst``), and no
 SLVT cell has less than 15 ps of hold slack at FF. The stream power is taken

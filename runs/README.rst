@@ -166,6 +166,20 @@ The runs of 25 December are on the RTL and flow of release 1.1.
   own step passed (``release_1.2.rst``). The top of release 1.1 came out
   with the same final DEF as in the run of 04:15.
 
+The runs of release 1.3 add the 1,200 MHz grade's two levels.
+
+* 17:00 on 25 December, commit ``b5993d7``: SIGNOFF PASS at ``sfu_tile``,
+  ``sfu_tile_1200``, ``sfu_top_eco`` and ``sfu_top_1200``, and every own step
+  of both grades passed, in 133 minutes. The kernel's out-of-memory killer
+  stopped the ``sfu_top`` run, with three top-level runs and flat timing
+  side by side; run again alone on the same build it passed
+  (``release_1.3.rst``).
+* 21:22 on 25 December, commit ``361a93a``: the release 1.3 run, with two
+  top-level runs at a time. SIGNOFF PASS at all five levels and every own
+  step passed, in 177 minutes with nothing else on the machine. The record
+  it wrote equals the committed one, and the final DEFs of all five levels
+  equal those of the run of 17:00 (``release_1.3.rst``).
+
 A tile from an empty build is the same at every run of the same commit and
 thread count: the runs of 15:31 and 16:12 on 24 December gave an identical
 tile database and equal GDS.
@@ -190,3 +204,6 @@ run in the working tree, stopped at ``scan-shift-fault``: both fault runs no
 longer made a bad input on the new tile (``tools/README.rst``,
 ``scripts/sim_checks.mk``).
 
+On commit ``361a93a``, with the 1,200 MHz grade's placed tile and early runs
+(``make test-grade``) in ``make test``, the continuous-integration run took
+1,806 s (30.1 minutes) and passed, above the 20 minutes aimed at.

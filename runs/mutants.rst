@@ -146,3 +146,32 @@ the development run and in the clean run. Neither draw held a mutant of the
 new term (``sine_negative_zero`` in ``sfu_feeder_decode``), so the mutants
 say nothing of it. The patched bench's own runs on both RTLs
 (``eco_sine_negative_zero.rst``) show that it detects the change.
+
+Release 1.3
+-----------
+
+The grade's levels draw their mutants from their own RTL: ``sfu_tile_1200``
+from the tile's RTL, the same as the base tile's, and ``sfu_top_1200`` from
+the RTL with release 1.2's patch. Each run below drew the same numbered
+mutants at each level.
+
+============================================ ============== ===================== =======================
+run                                          all modules    control logic         survivors
+============================================ ============== ===================== =======================
+``sfu_tile``, clean run 17:00 on 25 December 29 of 30       18 of 20 (90%), 96,   6, 99, 105
+                                                            100 set aside
+``sfu_tile``, clean run 21:22 (release 1.3)  30 of 30, 6    19 of 20 (95%), 96,   99
+                                             set aside      100, 105 set aside
+``sfu_tile_1200``, both runs                 30 of 30, 6    19 of 20 (95%), 96,   99
+                                             set aside      100, 105 set aside
+``sfu_top``, ``sfu_top_eco``,                30 of 30       20 of 20              none
+``sfu_top_1200``, both runs
+============================================ ============== ===================== =======================
+
+As between the two runs of release 1.1, the check's rule set mutants 6 and
+105 of the base tile aside in one run and counted them in the other, on the
+same netlist. Survivors 6, 99 and 105 are the listed misses described under
+Release 1.1 RTL. By the design's own bench alone, which binds at a release,
+the release run caught 30 of 30 and 16 of 20 control mutants (80%) at both
+tiles, against floors of 85% and 70% (the notes of ``mutants`` in each
+level's ``report.json``).
