@@ -77,6 +77,14 @@ date       run                      stage reached WNS      TNS       hold WNS ov
 2026-12-25 tile 1200 release 19:02  sign-off      +38.3    --        +7.6     --        0     5,205 die    ``release_1.3.rst``
 2026-12-25 tile 1200 drc 19:20      drc           --       --        --       --        0     --           ``drc_coverage.rst``
 2026-12-25 top 1200 release 19:19   sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.3.rst``
+2026-12-25 make signoff 21:22, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    ``release_1.3.rst``
+2026-12-25 make signoff 21:22, top  sign-off      +34.9    --        +10.1    --        0     92,160 die   ``release_1.3.rst``
+2026-12-25 make signoff 21:22, ECO  sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.3.rst``
+2026-12-25 clean 21:22, tile 1200   sign-off      +38.3    --        +7.6     --        0     5,205 die    ``release_1.3.rst``
+2026-12-25 clean 21:22, top 1200    sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.3.rst``
+2026-12-26 tile 1200 release 00:41  sign-off      +38.3    --        +7.6     --        0     5,205 die    ``release_1.3.rst``
+2026-12-26 top 1200 release 00:41   sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.3.rst``
+2026-12-26 top 1200 drc 00:41       drc           --       --        --       --        0     --           ``drc_coverage.rst``
 ========== ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 on 24 December

@@ -10,6 +10,45 @@ Clean run
 ---------
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
+``361a93a`` with an empty ``build/`` and nothing else on the machine, from
+21:22 on 25 December to 00:19 on 26 December (177 minutes, 1,622 minutes of
+CPU), and ended with "every sign-off step passed": SIGNOFF PASS at all five
+levels, and every own step of both grades passed, the fault runs included.
+This is release 1.3's run. Top-level sign-off runs went two at a time
+(``722940a``): the base top and the grade's top side by side at 6 threads
+each beside the own steps, then the ECO top alone.
+
+================================ =========== ======= ==========================================
+step                             ended       result  note
+================================ =========== ======= ==========================================
+both tiles, to GDS and views     21:25       done
+both tops, to GDS and views      21:34       done    beside the tiles' sign-off runs
+sign-off ``sfu_tile``            22:00       PASS    27 checks passed
+sign-off ``sfu_tile_1200``       22:02       PASS    27 checks passed
+ECO on the base top              22:04       done
+``check-base-layouts``           22:05       passed  the three final DEFs equal release 1.2's
+base grade's own steps           22:05-22:59 passed  every one, the fault runs included
+grade's own steps                22:59-23:22 passed  every one
+sign-off ``sfu_top_1200``        23:11       PASS    29 checks passed
+sign-off ``sfu_top``             23:12       PASS    29 checks passed
+sign-off ``sfu_top_eco``         00:19       PASS    30 checks passed, alone from 23:12
+================================ =========== ======= ==========================================
+
+The record that the five runs wrote (``runs/signoff.csv``) equals the
+committed one byte for byte, so the checkout stayed at ``361a93a`` with
+nothing uncommitted, and every recorded figure equals that of the runs of
+17:00 and 18:37 below. The grade's final DEFs equal those of the run of
+17:00 too (tile ``03a4845a...``, top ``aca6b826...``, by
+``scripts/records/def_digest.sh``). The figures that differ between the two
+runs are the bench's run times and the base tile's mutants: the check's rule
+set mutant 6 and control mutant 105 aside in this run and counted them in
+the run of 17:00, as between the two runs of release 1.1
+(``mutants.rst``).
+
+First clean run
+---------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
 ``b5993d7`` with an empty ``build/`` and nothing else on the machine, from
 17:00 to 19:13 on 25 December (133 minutes, 1,328 minutes of CPU). A first
 start at 16:46 stopped after 7 minutes, when the grade's top took the base
@@ -36,13 +75,15 @@ Three top-level sign-off runs went side by side at 5 threads each beside the
 own checks' flat timing, and the kernel's out-of-memory killer stopped the
 ``sfu_top`` run at 17:55 (a process of 9.0 GB, with the machine's 47 GB
 full). The other two runs and every own step went on and passed. ``make
-signoff`` now runs two top-level runs at a time, the top and then its ECO
-beside the grade's top (``722940a``). The ``sfu_top`` run was started again
-alone on the same build at 18:37 (``signoff run signoff/sfu_top.toml
---record``, 4 threads) and ended in SIGNOFF PASS at 20:15 (29 items, +34.9 ps
-setup, +10.1 ps hold, 111.52 mW, its figures within 2% of the record). So the release did not come from one clean run that
-passed at every level, and the next clean run, with the two-at-a-time order,
-is still to be made.
+signoff`` then ran two top-level runs at a time (``722940a``). The
+``sfu_top`` run was started again alone on the same build at 18:37
+(``signoff run signoff/sfu_top.toml --record``, 4 threads) and ended in
+SIGNOFF PASS at 20:15 (29 items, +34.9 ps setup, +10.1 ps hold, 111.52 mW).
+The release runs and the hand-off of that build (``1cbc67f``) are kept in
+the history of this file; release 1.3 rests on the run of 21:22.
+
+Base layouts
+------------
 
 The base grade's final layouts were compared with release 1.2's by their
 digests without comment lines (``runs/release_1.2_layouts.sha256``,
@@ -59,19 +100,22 @@ placement moved (digest ``75fd0cc6...``, ``diff`` exit 1).
 Sign-off figures
 ----------------
 
-======================== ================ ================ ================= =================
-figure                   ``sfu_tile``     ``sfu_top_eco``  ``sfu_tile_1200`` ``sfu_top_1200``
-======================== ================ ================ ================= =================
-verdict                  PASS             PASS             PASS              PASS
-setup slack at SS        +35.6 ps         +33.0 ps         +38.3 ps          +33.3 ps
-hold slack at FF         +8.7 ps          +10.1 ps         +7.6 ps           +8.4 ps
-port-register skew       7.5 ps           27.1 ps          6.6 ps            26.2 ps
-stream power at TT       5.53 mW          111.49 mW        6.30 mW           121.51 mW
-static IR drop           0.29%            0.88%            0.27%             0.88%
-synthesized cells        16,575           22,629           17,292            22,582
-placed cells             19,170           35,184           19,464            34,355
-mutants, all / control   96.7% / 90%      100% / 100%      100% / 95%        100% / 100%
-======================== ================ ================ ================= =================
+From the run of 21:22 (``build/signoff/NAME/report.json``):
+
+======================== ============ ============ ============ ============= =============
+figure                   ``sfu_tile`` ``sfu_top``  ``sfu_top_   ``sfu_tile_   ``sfu_top_
+                                                   eco``        1200``        1200``
+======================== ============ ============ ============ ============= =============
+verdict                  PASS         PASS         PASS         PASS          PASS
+setup slack at SS        +35.6 ps     +34.9 ps     +33.0 ps     +38.3 ps      +33.3 ps
+hold slack at FF         +8.7 ps      +10.1 ps     +10.1 ps     +7.6 ps       +8.4 ps
+port-register skew       7.5 ps       27.1 ps      27.1 ps      6.6 ps        26.2 ps
+stream power at TT       5.53 mW      111.52 mW    111.49 mW    6.30 mW       121.51 mW
+static IR drop           0.29%        0.89%        0.88%        0.27%         0.88%
+synthesized cells        16,575       22,587       22,629       17,292        22,582
+placed cells             19,170       35,160       35,184       19,464        34,355
+mutants, all / control   100% / 95%   100% / 100%  100% / 100%  100% / 95%    100% / 100%
+======================== ============ ============ ============ ============= =============
 
 Own checks of the grade on the same build:
 
@@ -114,30 +158,44 @@ Findings of the grade's review:
 After the run
 -------------
 
-The clean run's record (``runs/signoff.csv``) was committed in the clone
-(``1cbc67f``) before anything else read the checkout, so that the hand-off's
-manifest names a commit with nothing uncommitted.
+The run's record left the checkout unchanged (see above), so ``make handoff``
+and the release runs read commit ``361a93a`` with nothing uncommitted.
 
-* ``signoff run --release`` at ``sfu_tile_1200`` on the same build, 19:02 to
-  19:42, 3 threads: SIGNOFF PASS, 28 items, its figures within 2% of the
-  record.
-* ``signoff run --release`` at ``sfu_top_1200`` on the same build, 19:19 to
-  20:50, 5 threads: SIGNOFF PASS, 30 items, levels (the grade tile's run),
-  goals and record among them.
-* ``make handoff`` on the same build, 19:52 to 20:02 (10 minutes 15 s, beside
-  two sign-off runs): 42 files in four folders (``sfu_tile``, ``sfu_top``
-  from the ECO, ``sfu_tile_1200``, ``sfu_top_1200``), the manifest naming the
-  four databases and checkout ``1cbc67f`` with no uncommitted change, and all
-  eight SDC read-backs passed (the grade's top: +24.8 ps setup, +8.9 ps hold
-  in functional mode). The two grades' pin-order files are equal byte for
-  byte.
-* DRC draws of the grade's tile with seeds 2 to 5: all 60 windows, no judged
-  marker (``drc_coverage.rst``).
+* ``signoff run --release`` at ``sfu_tile_1200`` on the same build, from
+  00:41 to 01:29 on 26 December, 3 threads: SIGNOFF PASS, 28 items, its
+  figures equal to the record (setup +38.3 ps, hold +7.6 ps, 6.299 mW).
+* ``signoff run --release`` at ``sfu_top_1200`` on the same build, from
+  00:41 to 02:06, 5 threads: SIGNOFF PASS, 30 items, levels (the grade
+  tile's run), goals (5 of 5) and record among them (setup +33.3 ps, hold
+  +8.4 ps, 121.51 mW).
+* ``make handoff`` on the same build, 00:41 to 00:55 (13 minutes 30 s, beside
+  both release runs and three DRC draws): 42 files in four folders
+  (``sfu_tile``, ``sfu_top`` from the ECO, ``sfu_tile_1200``,
+  ``sfu_top_1200``), the manifest naming the four databases and checkout
+  ``361a93a`` with no uncommitted change, and all eight SDC read-backs
+  passed (the grade's top: +24.8 ps setup, +8.9 ps hold in functional mode;
+  the ECO top: +25.3 ps and +10.5 ps). The two grades' pin-order files are
+  equal byte for byte.
+* DRC draws of the grade's top with seeds 2, 3 and 4 at 2 threads and seed 7
+  at 3, beside the release runs, 00:41 to 02:50: with the default draw, 424
+  of the 960 windows, no judged marker (``drc_coverage.rst``).
+* The grade's tile was drawn with seeds 2 to 5 on the build of the run of
+  17:00, whose grade tile and top have the same DEF and the same GDS (its
+  date records aside) as this run's: all 60 windows, no judged marker
+  (``drc_coverage.rst``).
+
+The release runs and the hand-off of the run of 17:00 (``1cbc67f``) passed
+as well: ``--release`` at ``sfu_tile_1200`` (28 items) and ``sfu_top_1200``
+(30 items), and ``make handoff`` in 10 minutes 15 s.
 
 Not run or short
 ----------------
 
-* DRC on the grade's top: only its sign-off run's default draw, 192 of 960
-  windows, no judged marker. The further draws that release 1.0 had (543
-  windows) were not made, and stand as a row of the project's own in
+* DRC on the grade's top: 424 of 960 windows in five draws, no judged
+  marker, short of release 1.0's 543; a row of the project's own in
+  ``signoff/pending``. The ECO top stays at release 1.2's 413 windows, with
+  no further draw in this release.
+* Hold buffers at the grade's top: 4,453 (2,527 at the clock tree; scan 93,
+  collector 999, other 3,361 after global routing, ``6_clock_top.rpt`` of
+  the run of 21:22) against the aim of 3,000; a row of the project's own in
   ``signoff/pending``.
