@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: tools/simulate.sh rtl|netlist TOP FILE_LIST
+# usage: tools/simulate.sh rtl|netlist TOP FILE_LIST [PLUSARG...]
 set -eu
 
 mode=$1
 top=$2
 list=$3
+shift 3
 threads=${THREADS:-4}
 
 # Both start from unknown in four states. The cell models' timing is left
@@ -15,4 +16,4 @@ case $mode in
   *) echo "simulate: unknown mode $mode"; exit 2 ;;
 esac
 
-exec poppy sim --threads "$threads" --timescale 1ns/1ps $timing --top "$top" -f "$list"
+exec poppy sim --threads "$threads" --timescale 1ns/1ps $timing --top "$top" -f "$list" "$@"
