@@ -17,9 +17,9 @@ include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 4
 
-PHONY_CHECKS = check-reset-fanout check-base-layouts
+PHONY_CHECKS = check-reset-fanout check-base-layouts check-grade-layouts
 PHONY_CHECKS += feed-points
-.PHONY: $(PHONY_CHECKS) test-grade signoff signoff-top signoff-top-eco all test model cases check-cases model-accuracy bench bench-top bench-tile mutants early-top signoff
+.PHONY: $(PHONY_CHECKS) test-grade signoff signoff-top signoff-top-eco all test model cases check-cases model-accuracy bench bench-top bench-tile bench-eco mutants early-top signoff
 
 all: cases synth-tile synth-top place-tile
 
@@ -44,6 +44,10 @@ bench-top:
 
 bench-tile:
 	signoff run signoff/sfu_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfu_tile.bench
+
+# the testbench with both patches, on their RTL
+bench-eco: $(REGISTER_DIR)/design.json
+	signoff run signoff/sfu_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfu_top_eco.bench
 
 mutants:
 	signoff run signoff/sfu_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/sfu_top.mutants
@@ -88,17 +92,19 @@ signoff-tile: $(TILE_RESULTS)/6_final.gds $(GRADE_TILE_DESIGN)
 # the machine's 47 GB (the clean run of 17:00 on 25 December).
 SIGNOFF_TOP_JOBS ?= 6
 
-signoff-top: finish-top $(GRADE_TOP_DESIGN)
+signoff-top: finish-top $(GRADE_TOP_DESIGN) $(GRADE_TOP_ECO)
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP_LEVEL)
 
 signoff-top-eco: eco-top
 	signoff run signoff/sfu_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/sfu_top_eco
 
+ECO_STEPS = eco-own-checks eco-scan-shift eco-reset-xcheck eco-check-floorplan eco-reset-fanout eco-register-nets-fault \
+	eco-cut-sweeps eco-cut-sweeps-fault
 OWN_STEPS = check-base-layouts scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
 	check-floorplan-tile check-floorplan-top own-checks own-checks-fault equivalence-top-cloned equivalence-top-cloned-fault \
-	eco-own-checks eco-scan-shift eco-reset-xcheck eco-check-floorplan
-GRADE_OWN_STEPS = scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
-	check-floorplan-tile check-floorplan-top own-checks equivalence-top-cloned
+	$(ECO_STEPS)
+GRADE_OWN_STEPS = check-grade-layouts scan-shift-tile scan-shift-top reset-xcheck check-reset-fanout \
+	check-floorplan-tile check-floorplan-top own-checks equivalence-top-cloned $(ECO_STEPS)
 
 # $(call SIGNOFF_STEP,STEP[,GRADE]) runs one step, logs it, and notes a failure
 SIGNOFF_STEP = { $(MAKE) --no-print-directory $(if $(2),GRADE=$(2)) $(1) > $(SIGNOFF_LOG)/$(1)$(if $(2),-$(2)).log 2>&1 \
@@ -122,11 +128,11 @@ signoff:
 	$(call SIGNOFF_STEP,signoff-tile) & \
 	$(call SIGNOFF_STEP,signoff-tile,1200) & \
 	$(call SIGNOFF_LAYOUT,top,finish-top views-top) & \
-	$(call SIGNOFF_LAYOUT,top-1200,finish-top views-top,1200) & \
+	$(call SIGNOFF_LAYOUT,top-1200,finish-top eco-register views-top-eco,1200) & \
 	wait
 	@$(call SIGNOFF_LAYOUT_FAILED,top)
 	@$(call SIGNOFF_LAYOUT_FAILED,top-1200)
-	$(call SIGNOFF_LAYOUT,eco,eco-top views-top-eco)
+	$(call SIGNOFF_LAYOUT,eco,eco-top eco-register views-top-eco)
 	{ $(call SIGNOFF_STEP,signoff-top); \
 	  test -e $(SIGNOFF_LOG)/layout-eco.failed || $(call SIGNOFF_STEP,signoff-top-eco); } & \
 	$(call SIGNOFF_STEP,signoff-top,1200) & \
@@ -139,20 +145,28 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed: $$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-# The base grade's final layouts have to equal those of release 1.2.
+# The layouts that the ECOs start from have to equal those of release 1.2
+# (the base grade) and of release 1.3 (the 1,200 MHz grade).
 RELEASE_LAYOUTS = runs/release_1.2_layouts.sha256
+GRADE_LAYOUTS = runs/release_1.3_layouts.sha256
+CHECK_LAYOUTS = sh scripts/records/def_digest.sh $$(awk '!/^\#/ { print $$2 }' $(1)) > build/$(2).found; \
+	grep -v '^\#' $(1) > build/$(2).expected; \
+	diff build/$(2).expected build/$(2).found
 
 check-base-layouts:
 	mkdir -p build
-	grep -v '^#' $(RELEASE_LAYOUTS) > build/base_layouts.expected
-	sh scripts/records/def_digest.sh $$(awk '!/^#/ { print $$2 }' $(RELEASE_LAYOUTS)) > build/base_layouts.found
-	diff build/base_layouts.expected build/base_layouts.found
+	$(call CHECK_LAYOUTS,$(RELEASE_LAYOUTS),base_layouts)
 	@echo "the base grade's layouts equal release 1.2's"
+
+check-grade-layouts:
+	mkdir -p build
+	$(call CHECK_LAYOUTS,$(GRADE_LAYOUTS),grade_layouts)
+	@echo "the 1,200 MHz grade's layouts equal release 1.3's"
 
 # what CI runs on every landing
 test: check-cases bench mutants synth-tile equivalence-tile place-tile equivalence-tile-placed equivalence-tile-placed-fault \
 	equivalence-tile-copies equivalence-tile-copies-fault check-floorplan-tile early-tile early-top check-reset-fanout reset-xcheck reset-xcheck-fault scan-shift-tile scan-shift-fault \
-	test-grade
+	bench-eco eco-cut-sweeps eco-cut-sweeps-fault test-grade
 
 # the 1,200 MHz grade's synthesis, placed tile and constraints
 test-grade:

@@ -7,10 +7,13 @@ export SFU_CLK_PS = 833
 STAMP_DIR = $(GRADE_DIR)/stamps
 SYNTH_DIR = $(GRADE_DIR)/synth
 ECO_DIR = $(GRADE_DIR)/eco
+REGISTER_DIR = $(GRADE_DIR)/eco_register
+REGISTER_START = $(TOP_RESULTS)
 
 # levels
 # The tile is the base grade's RTL. The top is synthesized in a patched copy
-# of the checkout, with release 1.2's change.
+# of the checkout, with release 1.2's change, and the register-reset ECO goes
+# into its routed layout.
 TILE_LEVEL = sfu_tile_1200
 TILE_WORK = $(GRADE_DIR)/flow_tile
 TILE_CONFIG = flow/sfu_tile_1200/config.mk
@@ -38,6 +41,8 @@ CHECK_TOP_RESULTS = $(TOP_WORK)/results/asap7/sfu_top/base
 SIM_CHECKS_DIR = $(GRADE_DIR)/sim_checks
 EQUIVALENCE_DIR = $(GRADE_DIR)/equivalence
 RESET_RTL = $(ECO_DIR)/src/rtl/sfu_pkg.sv $(filter-out %/sfu_pkg.sv,$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv)))
+ECO_CHECK_DIR = $(GRADE_DIR)/own_checks_eco
+ECO_SIM_CHECKS_DIR = $(GRADE_DIR)/sim_checks_eco
 
 # the patched copy comes before the top's synthesis
 GRADE_SOURCE = $(ECO_DIR)/src/design.json
@@ -45,18 +50,16 @@ GRADE_SOURCE = $(ECO_DIR)/src/design.json
 # the sign-off command's design files of the grade's levels
 GRADE_TILE_DESIGN = $(GRADE_DIR)/sfu_tile_1200.json
 GRADE_TOP_DESIGN = $(GRADE_DIR)/sfu_top_1200.json
+GRADE_TOP_ECO = eco-register
 
 $(GRADE_DIR)/sfu_tile_1200.json: designs/sfu_tile.json scripts/grade/design.py
 	mkdir -p $(@D)
 	python3 scripts/grade/design.py $< $@ 0.833 $(TILE_CONFIG)
 
-$(GRADE_DIR)/sfu_top_1200.json: $(ECO_DIR)/design.json scripts/grade/design.py
+$(GRADE_DIR)/sfu_top_1200.json: $(REGISTER_DIR)/design.json scripts/grade/design.py
 	mkdir -p $(@D)
 	python3 scripts/grade/design.py $< $@ 0.833 $(TOP_CONFIG)
 
-# hand-off of the grade's routed top, not an ECO
+# hand-off of the grade's ECO top
 HANDOFF_TILE_LEVEL = sfu_tile_1200
 HANDOFF_TOP_LEVEL = sfu_top_1200
-HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
-HANDOFF_TOP_VIEW_DIR = $(TOP_VIEW_DIR)
-HANDOFF_TOP_FLOW = $(FLOW_TOP)

@@ -2,14 +2,13 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/handoff
 HANDOFF_MODES = func shift
 
-# Each level has a folder of its own, named by its level. Since release 1.2
-# the base grade's top is handed off from its ECO's layout, and the 1,200 MHz
-# grade's from its own.
+# Each level has a folder of its own, named by its level. The top of each
+# grade is handed off from the layout of its last ECO.
 HANDOFF_TILE_LEVEL ?= sfu_tile
 HANDOFF_TOP_LEVEL ?= sfu_top
-HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(REGISTER_RESULTS)
 HANDOFF_TOP_VIEW_DIR ?= $(ECO_VIEW_DIR)
-HANDOFF_TOP_FLOW ?= $(FLOW_ECO)
+HANDOFF_TOP_FLOW ?= $(FLOW_REGISTER)
 HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs/$(HANDOFF_TOP_LEVEL)
 HANDOFF_TILE = $(HANDOFF_DIR)/$(HANDOFF_TILE_LEVEL)
 HANDOFF_TOP = $(HANDOFF_DIR)/$(HANDOFF_TOP_LEVEL)
@@ -24,7 +23,7 @@ HANDOFF_READ_BACK = $(foreach design,sfu_tile sfu_top,$(foreach mode,$(HANDOFF_M
 
 # the 1,200 MHz grade's databases, which its own make names
 GRADE_HANDOFF_DATABASES = sfu_tile_1200=$(abspath build/grade_1200/flow_tile/results/asap7/sfu_tile/base/6_final.odb) \
-	sfu_top_1200=$(abspath build/grade_1200/flow_top/results/asap7/sfu_top/base/6_final.odb)
+	sfu_top_1200=$(abspath build/grade_1200/eco_register/flow/results/asap7/sfu_top/eco_register/6_final.odb)
 
 # The top's sessions take the tile's views from the hand-off, the same files
 # that the integrator gets.

@@ -3,6 +3,11 @@
 # register side, the request synchronizer, which takes an asynchronous input
 # anyway. Any other endpoint would take an untimed reset edge into
 # synchronous logic.
+# The register side's own registers are the exception. Its request and its
+# request to the core are masked from the assertion, so that no transfer
+# starts or completes in the edges before the synchronous clear. A register
+# that takes the edge at the wrong moment belongs to a transfer whose
+# acknowledge the master never sees and repeats, or is cleared by that reset.
 
 set platform $::env(PLATFORM_DIR)
 set netlist $::env(NETLIST)
@@ -20,7 +25,7 @@ link_design $top
 
 set allowed {
   u_core_reset_sync {op_ready res_valid u_core_reset_sync.release_q[0]}
-  u_reg_reset_sync {reg_ack u_reg_reset_sync.release_q[0] u_reg_if.u_request_sync.first_q}
+  u_reg_reset_sync {reg_ack u_reg_reset_sync.release_q[0] u_reg_if.u_request_sync.first_q u_reg_if.u_register_side.}
 }
 
 proc endpoints_of {source} {

@@ -35,7 +35,7 @@ proc place_of {inst} {
 remove_fillers
 global_route -start_incremental
 
-# slack through the decode's sine-lane nets before the change
+# slack through the nets that the new cells take, before the change
 set literal_pins {}
 foreach cell $eco_cells {
   foreach {pin name} [lindex $cell 2] {
@@ -86,12 +86,12 @@ foreach cell $eco_cells {
   dict set touched $output 1
 }
 foreach load $eco_loads {
-  lassign $load flop_name pin net_name
-  set flop [$block findInst $flop_name]
-  if {$flop eq "NULL"} {
-    error "no register $flop_name"
+  lassign $load load_name pin net_name
+  set load_inst [$block findInst $load_name]
+  if {$load_inst eq "NULL"} {
+    error "no instance $load_name"
   }
-  set iterm [$flop findITerm $pin]
+  set iterm [$load_inst findITerm $pin]
   dict set touched [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [net_of $net_name]
@@ -165,7 +165,10 @@ puts "ECO: [dict size $touched] nets routed again"
 
 # timing of the changed paths, repaired only where they miss
 estimate_parasitics -global_routing
-set new_pins [get_pins eco_sine_zero_*/Y]
+set new_pins {}
+foreach cell $eco_cells {
+  lappend new_pins {*}[get_pins -of_objects [get_cells [lindex $cell 0]] -filter "direction == output"]
+}
 puts "ECO: slack through the new cells"
 report_checks -through $new_pins -path_delay max -format end -group_path_count 1
 report_checks -through $new_pins -path_delay min -format end -group_path_count 1

@@ -2,9 +2,11 @@
 
 usage: design.py BASE_DESIGN GRADE_DESIGN PERIOD_NS FLOW_CONFIG
 The core clock takes the grade's period, every bench run is told it by
-+period_ns, and the flow entry names the grade's configuration.
++period_ns unless it already names that period, and the flow entry names the
+grade's configuration.
 """
 import json
+import re
 import sys
 
 source, target, period, config = sys.argv[1:]
@@ -17,9 +19,16 @@ clocks[0]["period_ns"] = float(period)
 clocks[0]["target_ns"] = float(period)
 
 bench = design["bench"]
-if any("period_ns" in words for words in bench["plusargs"]):
-    sys.exit(f"{source}: a bench run already sets its period")
-bench["plusargs"] = [f"{words} +period_ns={period}" for words in bench["plusargs"]]
+runs = []
+for words in bench["plusargs"]:
+    named = re.findall(r"\+period_ns=(\S+)", words)
+    if not named:
+        runs.append(f"{words} +period_ns={period}")
+    elif named == [period] or [float(value) for value in named] == [float(period)]:
+        runs.append(words)
+    else:
+        sys.exit(f"{source}: a bench run sets another period: {words}")
+bench["plusargs"] = runs
 
 design["flow"]["config"] = config
 
