@@ -100,6 +100,12 @@ if {$sdc_mode eq "shift"} {
   set ::sta_preset_clear_arcs_enabled 1
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {op_ready res_valid}] $clk_period
   set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] 5000
+
+  # The register side's registers take the same cleared output through the
+  # masks of its two requests, bounded by the 5 ns from reg_rst_n above. A
+  # register that takes the edge at the wrong moment belongs to a transfer
+  # whose acknowledge the master never sees, which the testbench's cut sweep
+  # (+sweep=cut) checks at every offset.
 }
 
 # scan chains

@@ -258,8 +258,12 @@ if {$design eq "sfu_top" && [llength $tiles]} {
 # a net with the chain, and the layout's copies of steering registers
 # (_copyN), which share every input net with their original, buffers aside.
 # The kit's delay cells (HB) count as buffers, since repair also uses them.
+# Repair also buffers with inverters and splits a net between parallel ones,
+# so a net is compared by its source behind buffers and inverters, with the
+# number of inversions.
 # At the top, chain 2t+k passes through tile t's chain k.
 proc behind_buffers {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -267,12 +271,15 @@ proc behind_buffers {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $net
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "INV"} {
+      set inverted [expr {1 - $inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }
-  return $net
+  return [list $net $inverted]
 }
 proc off_chain {inst} {
   regexp {reset_sync\.|_sync\.first_q|_copy\d+(\$|$)} [$inst getName]

@@ -241,7 +241,7 @@ eco-reset-xcheck: $(REGISTER_RESULTS)/6_final.gds
 	  RESET_NETLISTS="$(REGISTER_RESULTS)/6_final.v $(SYNTH_DIR)/sfu_tile/sfu_tile.v"
 
 eco-check-floorplan: $(REGISTER_RESULTS)/6_final.gds
-	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sfu_top DEF_FILE=$(REGISTER_RESULTS)/6_final.def FLOW_CONFIG=$(abspath $(TOP_CONFIG)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sfu_top DEF_FILE=$(REGISTER_RESULTS)/6_final.def FLOW_CONFIG=$(FLOW_TOP_DIR)/config.mk \
 	  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_LEF)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
