@@ -76,11 +76,14 @@ only after ``reg_ack`` is low. The inputs are sampled and ``reg_ack`` and
 ``reg_rdata`` are driven by registers next to the pins, so ``reg_ack`` rises
 at least two ``reg_clk`` edges after ``reg_req``.
 
-A transfer to a register-file location completes in the register domain. A
+A transfer to a register-file location completes in the register domain and
+is acknowledged within 4 ``reg_clk`` cycles after ``reg_req`` is sampled. A
 write of TABLE_DATA3, a write of CONTROL and a read of READ_DATA become
 commands to the core. Such a transfer is acknowledged once the core has
 finished the command: within 4 ``reg_clk`` cycles plus 12 ``clk`` cycles after
-``reg_req`` is sampled, when the core is out of reset.
+``reg_req`` is sampled, when the core is out of reset. ``reg_ack`` falls at the
+second ``reg_clk`` edge after ``reg_req`` falls. A reset ends at the fourth
+rising edge of its domain's clock after its pin rises.
 
 Register map
 ------------
@@ -89,15 +92,17 @@ Register map
 register          address access reset value  contents
 ================= ======= ====== ============ =========================================================
 ID                0x00    R      0x53465531   identification word
-CONTROL           0x01    R/W    0            bit 0: enable. A write is a command that sets or clears
+CONTROL           0x01    R/W    enable bit   bit 0: enable. A write is a command that sets or clears
                                               the core's enable bit. A read returns the enable bit as
-                                              synchronized from the core
-STATUS            0x02    R      0            bit 0: enable bit (synchronized). bit 1: a TABLE_DATA3
+                                              synchronized from the core. A read after the write's
+                                              acknowledge returns the new value
+STATUS            0x02    R      enable bit   bit 0: enable bit (synchronized). bit 1: a TABLE_DATA3
                                               write was dropped because TABLE_ADDR or TABLE_DATA0 to 2
                                               had not been written since the last table write or
                                               register reset; cleared by the next table write
 TABLE_ADDR        0x03    R/W    kept         bits 7 to 0: table word address; one more after each
-                                              table write and after each fourth read-back
+                                              table write and after each read-back that wraps the
+                                              word select from 3 to 0
 TABLE_DATA0 to 3  0x04-07 R/W    kept         bits 31 to 0, 63 to 32, 95 to 64 and 127 to 96 of the
                                               word. A write of TABLE_DATA3 launches the table write
 READ_SELECT       0x08    R/W    kept         bits 2 to 0: SRAM (slot) read back; bits 4 to 3: 32-bit
@@ -109,15 +114,18 @@ others            0x0A-FF R      0            reads return 0, writes are acknowl
 ================= ======= ====== ============ =========================================================
 
 "kept" means that ``reg_rst_n`` leaves the value unchanged. After power-up such
-registers are undefined until written. Writes to ID, STATUS and READ_DATA are
-acknowledged and ignored.
+registers are undefined until written. The reset value of CONTROL and of
+STATUS bit 0 is the enable bit (0 after a core reset), which a register reset
+alone leaves unchanged. STATUS bit 1 resets to 0. Bits not listed read 0.
+Writes to ID, STATUS and READ_DATA are acknowledged and ignored.
 
 A table write stores {TABLE_DATA3, TABLE_DATA2, TABLE_DATA1, TABLE_DATA0} at
 TABLE_ADDR in all eight SRAMs at once. It is launched only when TABLE_ADDR and
 TABLE_DATA0 to 2 have each been written since the last table write or
 register-domain reset. Otherwise the TABLE_DATA3 write is acknowledged without
-a command and STATUS bit 1 is set. A launched write clears the data words'
-flags, so every table write needs all four data words. The address flag stays
+a command, TABLE_DATA3 still takes its data, and STATUS bit 1 is set. A
+launched write clears the data words' flags, so every table write needs all
+four data words. The address flag stays
 set, since the address advances by itself.
 
 Loading the table
@@ -127,6 +135,10 @@ After reset the tables hold no defined contents. Software writes TABLE_ADDR
 once, then for each of the 256 words writes TABLE_DATA0 to TABLE_DATA3, and
 finally writes 1 to CONTROL. Warps are accepted only while the enable bit is 1.
 A table can be changed while warps flow.
+
+A register-domain reset clears the write flags, so every later TABLE_DATA3
+write is dropped and sets STATUS bit 1. Software reads STATUS before it writes
+CONTROL, and loads the table again from TABLE_ADDR when bit 1 is set.
 
 Where requests meet
 -------------------
@@ -144,11 +156,10 @@ write and read-back together          they are one at a time: the register side 
 warp offered before the enable bit    not accepted; op_ready is low
 reserved opcode                       accepted as a transcendental warp; every active lane returns
                                       0x7FC00000
-sine of -0 or of a negative denormal  an active lane returns 0x80000000 (-0) since the ECO of release 1.2
-(op_code 4, E = 0, s = 1)             (patch ``eco/sine_negative_zero.patch``), where release 1.1
-                                      returned 0x00000000. The sine of +0 or of a positive denormal
-                                      still returns 0x00000000, the cosine of either zero 0x3F800000,
-                                      and an inactive lane 0x00000000
+sine of -0 or of a negative denormal  an active lane returns 0x80000000 (-0), and an inactive lane
+(op_code 4, E = 0, s = 1)             0x00000000. The sine of +0 or of a positive denormal and the cosine
+                                      of either zero read the table like any other lane (0x00000000 and
+                                      0x3F800000 with the model's table)
 rst_n during a warp                   the warp is dropped and res_valid stays low for it
 rst_n during a command                if the table write has taken its SRAM cycle, the word is written;
                                       otherwise the command runs again after the reset, since the
@@ -156,8 +167,10 @@ rst_n during a command                if the table write has taken its SRAM cycl
                                       twice with the same data. A read-back runs again and returns the same
                                       word
 reg_rst_n during a command            if the core has taken the command, it completes with the data that
-                                      the register side held; otherwise it does not run. The master sees
-                                      no acknowledge and repeats the transfer
+                                      the register side held; otherwise it does not run. A transfer cut
+                                      before reg_ack is seen leaves TABLE_ADDR and READ_SELECT unchanged.
+                                      The master sees no acknowledge and repeats the transfer. A table
+                                      write also needs TABLE_ADDR and TABLE_DATA0 to 2 written again
 reg_rst_n during a TABLE_DATA3 write  the data words' flags are cleared, so a request still held after
 held across the reset                 the reset is acknowledged without a command and sets STATUS bit 1
 both resets                           each acts as alone; no command runs with cleared data

@@ -37,9 +37,9 @@ Tile t serves lanes 4t to 4t+3 in both classes. A transcendental warp reaches
 tile t as one lane per cycle for four cycles (quarter q carries lane 4t+q). An
 interpolation warp gives tile t quad t, whose four operand words are A (lane
 4t), B (lane 4t+1), C (lane 4t+2) and the pixel position (lane 4t+3, x in bits
-15 to 0 and y in bits 31 to 16). Lanes whose mask bit is 0 return +0. The
-mask has no other effect, so an interpolation quad is evaluated whenever its
-tile is reached.
+15 to 0 and y in bits 31 to 16). Pixel p of quad t returns in lane 4t+p.
+Lanes whose mask bit is 0 return +0. The mask has no other effect, so an
+interpolation quad is evaluated whenever its tile is reached.
 
 Number formats
 --------------
@@ -89,8 +89,9 @@ sets      function g                   interval of set i                index bi
 
 The model fits each set as the quadratic through g at the three Chebyshev
 nodes of its interval, and rounds each coefficient to the nearest value of its
-field. c0 of the first set of each function is then set to g at the interval's
-start, so that 1/x, 1/sqrt(x) and 2^x are exact at 1 and log2 is exact at 1.
+field. c0 of sets 0, 128, 256, 384 and 448 is then set to g at the interval's
+start, so that 1/x, 1/sqrt(x) and 2^x are exact at 1, log2 at 1, and the sine
+at 0.
 The table image is ``tests/cases/table.hex``, which the model writes.
 
 Argument decoding
@@ -135,12 +136,11 @@ For the sine, R is the argument's fraction of a revolution in units of 2^-25,
 so any finite argument is accepted and the shader's reduction only sets its
 accuracy. The shifts of the 2^x and sine rows drop every bit shifted out.
 
-The sine of -0 and of a negative denormal is -0, the rule of IEEE 754-2019
-(clause 9.2) that the SM's shader ISA takes. This rule is the ECO of release
-1.2 (patch ``eco/sine_negative_zero.patch``), and release 1.1 returned +0
-there. Such a lane reads the word of index 448 as in release 1.1, because a
-zero lane does not use the word. Every other sine whose F is 0 gives +0 by the
-rule of Rounding and range, for example sin(-0.5), sin(-1.0) and sin(-2^-126).
+The sine of -0 and of a negative denormal is -0, as sin(-0) is in IEEE
+754-2019 clause 9.2. Such a lane reads the word of index 448, which a zero lane
+does not use. Every other sine whose F is 0 gives +0 by the rule of Rounding
+and range, even where that clause's sinPi gives -0, for example sin(-0.5),
+sin(-1.0) and sin(-2^-126).
 
 Polynomial evaluation
 ---------------------
@@ -168,7 +168,7 @@ Special operands are settled first. Any NaN operand gives NaN. A term A * xp is
 infinite when A is infinite and xp is not 0, and NaN when A is infinite and xp
 is 0, and likewise for B * yp. C is a term of its own. Infinite terms of
 opposite signs give NaN, otherwise any infinite term gives infinity of its
-sign.
+sign. A NaN term gives NaN.
 
 The finite path forms three integer terms, each with a biased exponent:
 TA = MA * xp with exponent EA, TB = MB * yp with EB, and TC = MC * 16 with
@@ -396,10 +396,11 @@ Resets
 are active low, asserted asynchronously and released through their domain's
 reset synchronizer (``sfu_reset_sync``). The synchronizer's two async-clear
 flops give an output that falls as soon as the reset is asserted. That output
-only gates ``op_ready`` and ``res_valid`` (core) and ``reg_ack`` (register
-side) at the pins. It then passes two more flops without reset, and the last of
-these drives the synchronous reset of every other flop in the domain, so that
-every flop leaves reset on the same timed edge.
+gates ``op_ready`` and ``res_valid`` (core) and ``reg_ack`` (register side) at
+the pins, and on the register side also masks the master's request and the
+request to the core. It then passes two more flops without reset, and the
+last of these drives the synchronous reset of every other flop in the domain,
+so that every flop leaves reset on the same timed edge.
 
 A core reset drops every warp in flight, holds ``op_ready`` and ``res_valid``
 low from the moment it is asserted, clears the enable bit, and clears the core
@@ -412,10 +413,14 @@ has moved on to the next address. The tables are never cleared by either
 reset.
 
 A register-domain reset drops the request to the core as soon as it is
-asserted and clears the acknowledge, the status and the flags that mark the table address and data words as written. It does not
-clear the table address, the data words or the read selection, which the core
-may still be reading for a command that it has already taken. Warps keep
-flowing.
+asserted, and from then on the register side neither starts nor completes a
+transfer. It clears the acknowledge, STATUS bit 1 and the flags that mark the
+table address and data words as written. It does not clear the table address,
+the data words or the read selection, which the core may still be reading for
+a command that it has already taken. The address and the read selection
+advance for a table command only at a ``reg_clk`` edge at which ``reg_ack`` is
+high, so a transfer cut before the master can see its acknowledge leaves them
+unchanged. Warps keep flowing.
 
 ============= ============================================== ==========================================
 reset         minimum length                                 reason
@@ -519,11 +524,10 @@ Speed grade 1,200 MHz
 A second grade of the block serves laptops with LPDDR5X-9600 memory. In them
 the shader clock is the memory's command clock, 9,600 MT/s divided by eight,
 so ``clk`` runs at 1,200 MHz and its period is 833 ps. The SM sees the same
-block as in release 1.2. The function is release 1.2's, in which the sine of
--0 returns -0, and the latency is 14 cycles. The outline (tile 54 by 96.39 um,
-top 480 by 192 um), the pins and their order, the clocks, the resets, the
-modes (``func``, ``shift``), the 17 scan chains and the port delays in ps are
-those of the base grade. Setup is timed at SS (0.63 V, 100 C) and hold at FF,
+block as the base grade, with the same function and a latency of 14 cycles.
+The outline (tile 54 by 96.39 um, top 480 by 192 um), the pins and their
+order, the clocks, the resets, the modes (``func``, ``shift``), the 17 scan
+chains and the port delays in ps are those of the base grade. Setup is timed at SS (0.63 V, 100 C) and hold at FF,
 with 5% OCV, 28 ps of setup uncertainty and 8 ps of hold uncertainty, as in
 the base grade.
 
@@ -532,9 +536,10 @@ level             contents
 ================= ==========================================================
 ``sfu_tile_1200`` module ``sfu_tile`` from the unchanged RTL, laid out at
                   833 ps in the base grade's outline and pin placement
-``sfu_top_1200``  module ``sfu_top`` from the RTL with release 1.2's patch
-                  (``eco/sine_negative_zero.patch``) applied, its eight
-                  tiles being ``sfu_tile_1200``
+``sfu_top_1200``  module ``sfu_top`` laid out from the RTL with
+                  ``eco/sine_negative_zero.patch`` applied, with
+                  ``eco/register_reset_cut.patch`` laid in as an ECO, its
+                  eight tiles being ``sfu_tile_1200``
 ================= ==========================================================
 
 ============================ ========== =========
@@ -689,11 +694,14 @@ read-back select decoded into    sign-off of the top, setup at SS: -45.0 ps on
 a register for each slot         the read-back select to ``read_word_q``
 ================================ ============================================
 
-Release 1.2 leaves ``rtl/``, ``model/``, the testbench and the vectors as
-they were in release 1.1, and ``make`` still rebuilds release 1.1 from them. Its
-one change of function, the sine of -0 (Argument decoding), is the patch
-``eco/sine_negative_zero.patch`` to the feeder's argument decode
-(``sfu_feeder_decode``), the model, the testbench and the vectors.
-``make eco-top`` applies it to a copy of the sources in ``build/eco/src``, and
-the model and RTL of that copy implement this specification. The tiles do not
-change.
+``rtl/``, ``model/``, the testbench and the vectors are those of release 1.1,
+and ``make`` still rebuilds release 1.1 from them. Two patches carry the later
+changes of function. ``eco/sine_negative_zero.patch`` gives the sine of -0
+(Argument decoding) in the feeder's argument decode (``sfu_feeder_decode``),
+the model, the testbench and the vectors. ``eco/register_reset_cut.patch``
+gives the register side's handshake across a register-domain reset (Resets)
+in ``sfu_reg_if_register`` and the testbench. ``make eco-top`` applies the
+first to a copy of the sources in ``build/eco/src``, and ``make eco-register``
+the second to a copy of that one in ``build/eco_register/src``, whose model and
+RTL implement this specification. Both are ECOs on the routed top, and the
+tiles do not change.
