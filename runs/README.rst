@@ -85,6 +85,11 @@ date       run                      stage reached WNS      TNS       hold WNS ov
 2026-12-26 tile 1200 release 00:41  sign-off      +38.3    --        +7.6     --        0     5,205 die    ``release_1.3.rst``
 2026-12-26 top 1200 release 00:41   sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.3.rst``
 2026-12-26 top 1200 drc 00:41       drc           --       --        --       --        0     --           ``drc_coverage.rst``
+2026-12-26 rebuild 11:21, 5 levels  GDS           --       --        --       --        --    --           ``eco_register_reset.rst``
+2026-12-26 ECO register 11:37       GDS           +13.2    --        +10.4    0         0     8 cells      ``eco_register_reset.rst``
+2026-12-26 ECO register 1200 11:37  GDS           +11.8    --        +12.1    0         0     8 cells      ``eco_register_reset.rst``
+2026-12-26 ECO sign-off 11:38       sign-off      +33.0    --        +10.1    --        0     92,160 die   ``eco_register_reset.rst``
+2026-12-26 top 1200 sign-off 11:38  sign-off      +33.3    --        +8.4     --        0     92,160 die   ``eco_register_reset.rst``
 ========== ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 on 24 December

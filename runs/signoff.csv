@@ -56,34 +56,34 @@ sfu_top_1200,bench_latency_cycles,14
 sfu_top_1200,bench_sfu_lanes_per_cycle,8
 sfu_top_1200,bench_stream_end_ns,37238
 sfu_top_1200,bench_stream_start_ns,34835
-sfu_top_1200,cell_area_um2,5308.16
+sfu_top_1200,cell_area_um2,5308.84
 sfu_top_1200,core_area_um2,43484.1
 sfu_top_1200,die_area_um2,92160
-sfu_top_1200,excepted_endpoints,5047
+sfu_top_1200,excepted_endpoints,5769
 sfu_top_1200,exceptions,18
-sfu_top_1200,hold_slack_ns,0.008447
+sfu_top_1200,hold_slack_ns,0.008446
 sfu_top_1200,max_delays_ns,15.833
 sfu_top_1200,period_ns,0.833
 sfu_top_1200,power_mw,121.512
 sfu_top_1200,setup_slack_ns,0.033343
-sfu_top_1200,synth_cells,22582
+sfu_top_1200,synth_cells,22225
 sfu_top_1200,timed_endpoints,42406
-sfu_top_1200,wire_length_um,539204
+sfu_top_1200,wire_length_um,539242
 sfu_top_eco,bench_ipa_pixels_per_cycle,32
 sfu_top_eco,bench_latency_cycles,14
 sfu_top_eco,bench_sfu_lanes_per_cycle,8
 sfu_top_eco,bench_stream_end_ns,37834
 sfu_top_eco,bench_stream_start_ns,35130
-sfu_top_eco,cell_area_um2,5383.24
+sfu_top_eco,cell_area_um2,5383.93
 sfu_top_eco,core_area_um2,43484.1
 sfu_top_eco,die_area_um2,92160
-sfu_top_eco,excepted_endpoints,4945
+sfu_top_eco,excepted_endpoints,5667
 sfu_top_eco,exceptions,18
 sfu_top_eco,hold_slack_ns,0.010136
 sfu_top_eco,max_delays_ns,15.938
 sfu_top_eco,period_ns,0.938
 sfu_top_eco,power_mw,111.488
 sfu_top_eco,setup_slack_ns,0.033024
-sfu_top_eco,synth_cells,22629
+sfu_top_eco,synth_cells,22331
 sfu_top_eco,timed_endpoints,42202
-sfu_top_eco,wire_length_um,539337
+sfu_top_eco,wire_length_um,539363
