@@ -8,11 +8,11 @@ south and west edges. It contains the eight ``sfu_tile`` blocks and eight
 and registers are specified in the Vejle-SFU interface, function and
 floorplan in the Vejle-SFU specification.
 
-Figures below come from release 1.2: the layouts of the clean ``make
-signoff`` of 10:49 on 25 December (commit ``04847f0``), which rebuilt the tile
-and release 1.1's top and laid the ECO into that top, and their sign-off runs
-(``runs/release_1.2.rst``). Where that run recorded no figure, the text names
-the earlier run that made it (``runs/top_signoff.rst``,
+Figures below come from release 1.4: the layouts of the clean ``make
+signoff`` of 12:24 on 26 December (commit ``fc4ee75``), which rebuilt both
+grades' tiles and tops and laid the ECOs into the tops, and their sign-off
+runs (``runs/release_1.4.rst``). Where a figure comes from an earlier run,
+the text names it (``runs/release_1.2.rst``, ``runs/top_signoff.rst``,
 ``runs/tile_signoff.rst``).
 
 Hand-off files
@@ -31,7 +31,10 @@ listed 21 files, and every read-back passed (``runs/release_1.2.rst``). On
 the build of release 1.3's run it took 13 minutes 30 seconds beside two
 sign-off runs and three DRC draws, its manifest listed 42 files in the four
 folders and named checkout ``361a93a``, and all eight read-backs passed
-(``runs/release_1.3.rst``).
+(``runs/release_1.3.rst``). On the build of release 1.4's run it took 3
+minutes 11 seconds, with the ECO tops in place of the tops before, listed 42
+files and named checkout ``4324842``, and all eight read-backs passed
+(``runs/release_1.4.rst``).
 
 ============================== ============================================================
 file                           contents
@@ -84,13 +87,42 @@ tree and placement of release 1.1 are kept. In the release 1.2 run
 ECO) and hold at +10.1 ps, took 111.5 mW on the stream and dropped 0.56% on
 VDD and 0.88% on VSS.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the register port across a register-domain reset. From
+the assertion of ``reg_rst_n`` the block neither starts nor completes a
+transfer, and TABLE_ADDR and READ_SELECT advance for a table command only at
+a ``reg_clk`` edge at which ``reg_ack`` is high. A transfer that the reset
+cuts before the master sees its acknowledge therefore leaves both registers
+as they were, and the master repeats it as before. In release 1.3 such a cut
+read of READ_DATA could advance them, so that its repeat returned the next
+word. The outcome at the ports is given in the Vejle-SFU interface (Where
+requests meet, and Loading the table for a cut table write). Nothing changes
+while ``reg_rst_n`` stays high.
+
+The change is an ECO of eight gates in the register side, laid into the
+routed top of each grade: release 1.2's ECO top in the base grade and release
+1.3's top in the 1,200 MHz grade. The gates sit in free sites beside the
+register side, no cell moves, and only the nets that they touch are routed
+again. The tiles, the pins, the outline, the power grid and the clock tree do
+not change, and the GDS, the Liberty views, the netlist and the SPEF files of
+both tops are written anew from the ECO layouts. Each ECO top is signed off
+against the synthesis of the RTL with both patches, with a check that the
+ports, pins, pin order, outline, clock tree and placement of its start layout
+are kept. In release 1.4's run the setup and hold slack, the stream power and
+the IR drop of both tops equal those of release 1.3 (table below). The
+constraints bound the new paths from ``reg_rst_n`` into the register side by
+the same 5 ns as its other paths, so the SDC's timing of the register port
+does not change.
+
 Speed grade 1,200 MHz
 ---------------------
 
 The 1,200 MHz grade (``clk`` at 833 ps) is a second hard block with the same
 footprint: the outline of 480 by 192 um, the pins, their layers, order and
 positions, the supply pins and the clocks, resets, modes and scan chains of
-the base grade. Its function is release 1.2's. It is handed off as
+the base grade. Its function is that of the base grade. It is handed off as
 ``build/handoff/sfu_top_1200/`` and ``build/handoff/sfu_tile_1200/``, with the
 same set of files as the base grade's folders, and the same manifest lists
 both grades.
@@ -113,10 +145,9 @@ static IR drop, worst rail       0.88%          0.88%
 SLVT share, top / tile           0% / 0%        11.5% / 7.6%
 ================================ ============== ==============
 
-The base grade's figures are those of the ECO's top, and both columns come
-from release 1.3's clean ``make signoff`` of 21:22 on 25 December (commit
-``361a93a``, ``runs/release_1.3.rst``), which repeated the figures of the
-run of 17:00. The grade's SLVT cells come from the layout's
+The figures are those of the ECO tops, and both columns come from release
+1.4's clean ``make signoff`` of 12:24 on 26 December (commit ``fc4ee75``,
+``runs/release_1.4.rst``), which repeated release 1.3's figures. The grade's SLVT cells come from the layout's
 timing repair. Clock buffers and hold buffers are LVT or RVT in both grades,
 29 of the grade top's 8,351 flops are SLVT (``runs/grade_1200.rst``), and no
 SLVT cell has less than 15 ps of hold slack at FF. The stream power is taken
@@ -327,16 +358,14 @@ reset         minimum length                          effect
                                                       ``op_ready`` and ``res_valid`` low from
                                                       assertion, clears the enable bit
 ``reg_rst_n`` 4 ``reg_clk`` cycles and at least 12    drops the request to the core, clears the
-              ``clk`` cycles                          acknowledge, STATUS and the write flags
+              ``clk`` cycles                          acknowledge, STATUS bit 1 and the write flags
 ============= ======================================= ==========================================
 
 Neither reset clears the table SRAMs. After power-up the tables hold no
 defined contents, and the block accepts no warp until software has loaded
-them and set the enable bit: write TABLE_ADDR once, then TABLE_DATA0 to
-TABLE_DATA3 for each of the 256 words, then 1 to CONTROL. Each command is
-acknowledged within 4 ``reg_clk`` plus 12 ``clk`` cycles. After a core reset
-alone the table is kept but the enable bit is cleared, so only the CONTROL
-write is needed. In ``shift`` mode ``test_mode`` passes both reset pins
+them and set the enable bit, as the Vejle-SFU interface gives under Loading
+the table. After a core reset alone the table is kept but the enable bit is
+cleared, so only the CONTROL write is needed. In ``shift`` mode ``test_mode`` passes both reset pins
 straight through their synchronizers.
 
 Estimates from the typical-only SRAM model

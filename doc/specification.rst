@@ -669,7 +669,8 @@ a target of the grade with the base grade's rules and the grade's settings
 and build folders (``flow/grade_1200.mk``). Scripts common to both grades read
 variables that default to the base grade's behaviour, so the base grade's
 layouts stay as released, which ``make check-base-layouts`` compares with
-release 1.2's.
+release 1.2's. ``make check-grade-layouts`` compares the grade's layouts
+before its ECO with release 1.3's.
 
 RTL freeze
 ----------

@@ -90,6 +90,14 @@ date       run                      stage reached WNS      TNS       hold WNS ov
 2026-12-26 ECO register 1200 11:37  GDS           +11.8    --        +12.1    0         0     8 cells      ``eco_register_reset.rst``
 2026-12-26 ECO sign-off 11:38       sign-off      +33.0    --        +10.1    --        0     92,160 die   ``eco_register_reset.rst``
 2026-12-26 top 1200 sign-off 11:38  sign-off      +33.3    --        +8.4     --        0     92,160 die   ``eco_register_reset.rst``
+2026-12-26 top 1200 drc 12:18       drc           --       --        --       --        0     --           ``drc_coverage.rst``
+2026-12-26 make signoff 12:24, tile sign-off      +35.6    --        +8.7     --        0     5,205 die    ``release_1.4.rst``
+2026-12-26 make signoff 12:24, top  sign-off      +34.9    --        +10.1    --        0     92,160 die   ``release_1.4.rst``
+2026-12-26 make signoff 12:24, ECO  sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.4.rst``
+2026-12-26 clean 12:24, tile 1200   sign-off      +38.3    --        +7.6     --        0     5,205 die    ``release_1.4.rst``
+2026-12-26 clean 12:24, top 1200    sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.4.rst``
+2026-12-26 top 1200 release 13:18   sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.4.rst``
+2026-12-26 ECO --release 13:49      sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.4.rst``
 ========== ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 on 24 December
@@ -193,6 +201,12 @@ The runs of release 1.3 add the 1,200 MHz grade's two levels.
   it wrote equals the committed one, and the final DEFs of all five levels
   equal those of the run of 17:00 (``release_1.3.rst``).
 
+* 12:24 on 26 December, commit ``fc4ee75``, release 1.4's run: the
+  register-reset ECO on both grades' tops. SIGNOFF PASS at all five levels,
+  every own step of both grades passed, in 79 minutes. The record changes
+  only the two ECO levels' rows, and the layouts that the ECOs start from
+  equal release 1.2's and release 1.3's (``release_1.4.rst``).
+
 A tile from an empty build is the same at every run of the same commit and
 thread count: the runs of 15:31 and 16:12 on 24 December gave an identical
 tile database and equal GDS.
@@ -219,4 +233,11 @@ longer made a bad input on the new tile (``tools/README.rst``,
 
 On commit ``361a93a``, with the 1,200 MHz grade's placed tile and early runs
 (``make test-grade``) in ``make test``, the continuous-integration run took
-1,806 s (30.1 minutes) and passed, above the 20 minutes aimed at.
+1,806 s (30.1 minutes) and passed, above the 20 minutes aimed at. The
+landing of ``86a8386`` took 1,276 s.
+
+On commit ``4324842``, with the testbench of both patches through the
+sign-off command's bench check and the cut sweeps with their fault run
+added to ``make test``, ``.ci/run`` took 524 s (8.7 minutes) in a clean clone
+with an empty home folder and an empty ``build/``, beside the ECO top's
+``--release`` run, and passed.

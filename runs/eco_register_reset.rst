@@ -149,8 +149,8 @@ threads a flow). The base grade's three final DEFs equalled release 1.2's
 (``make check-base-layouts``), and the 1,200 MHz tile signed off with the
 figures recorded for release 1.3 (``record`` 19 of 19). The grade's two DEFs
 of this rebuild are the digests in ``runs/release_1.3_layouts.sha256``, which
-``make check-grade-layouts`` compares; its top holds release 1.3's 34,355
-cells.
+``make check-grade-layouts`` compares; they begin as ``release_1.3.rst``
+gives release 1.3's, and its top holds release 1.3's 34,355 cells.
 
 The first ECO named each new cell as its output net, which the sign-off
 command's netlist reader refused ("Cannot add cell ... because a signal with

@@ -175,3 +175,25 @@ Release 1.1 RTL. By the design's own bench alone, which binds at a release,
 the release run caught 30 of 30 and 16 of 20 control mutants (80%) at both
 tiles, against floors of 85% and 70% (the notes of ``mutants`` in each
 level's ``report.json``).
+
+Release 1.4
+-----------
+
+The ECO levels draw their mutants from the RTL with both patches. In release
+1.4's clean run of 12:24 on 26 December (``release_1.4.rst``):
+
+============================================ ============== ===================== =======================
+run                                          all modules    control logic         survivors
+============================================ ============== ===================== =======================
+``sfu_tile``, ``sfu_tile_1200``              30 of 30, 6    19 of 20 (95%), 96,   99
+                                             set aside      100, 105 set aside
+``sfu_top``, ``sfu_top_eco``,                30 of 30       20 of 20              none
+``sfu_top_1200``
+============================================ ============== ===================== =======================
+
+No draw at the ECO levels held a mutant of the register-reset change's new
+terms, so the variants of ``eco_register_reset.rst``, run by hand on the cut
+sweep, stand in for them: the variants without the hold in the advance's
+set term and without the mask of the request to the core fail every run, and
+the variant without the mask of the master's request passes, a listed miss
+read as equivalent at the ports.
