@@ -98,6 +98,7 @@ date       run                      stage reached WNS      TNS       hold WNS ov
 2026-12-26 clean 12:24, top 1200    sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.4.rst``
 2026-12-26 top 1200 release 13:18   sign-off      +33.3    --        +8.4     --        0     92,160 die   ``release_1.4.rst``
 2026-12-26 ECO --release 13:49      sign-off      +33.0    --        +10.1    --        0     92,160 die   ``release_1.4.rst``
+2026-12-26 ECO tops drc 14:17       drc           --       --        --       --        0     --           ``drc_coverage.rst``
 ========== ======================== ============= ======== ========= ======== ========= ===== ============ ==================================
 
 The records of the tile's and the top's runs before 03:00 on 24 December
