@@ -90,16 +90,9 @@ VDD and 0.88% on VSS.
 Release 1.4
 -----------
 
-Release 1.4 changes the register port across a register-domain reset. From
-the assertion of ``reg_rst_n`` the block neither starts nor completes a
-transfer, and TABLE_ADDR and READ_SELECT advance for a table command only at
-a ``reg_clk`` edge at which ``reg_ack`` is high. A transfer that the reset
-cuts before the master sees its acknowledge therefore leaves both registers
-as they were, and the master repeats it as before. In release 1.3 such a cut
-read of READ_DATA could advance them, so that its repeat returned the next
-word. The outcome at the ports is given in the Vejle-SFU interface (Where
-requests meet, and Loading the table for a cut table write). Nothing changes
-while ``reg_rst_n`` stays high.
+Release 1.4 changes the register port across a register-domain reset, as
+the Vejle-SFU interface gives under Where requests meet and Loading the
+table. Nothing changes while ``reg_rst_n`` stays high.
 
 The change is an ECO of eight gates in the register side, laid into the
 routed top of each grade: release 1.2's ECO top in the base grade and release
